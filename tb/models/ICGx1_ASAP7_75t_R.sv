@@ -1,0 +1,19 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv : clock gate cell model for own simulations
+// ============================================================================
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
