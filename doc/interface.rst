@@ -126,7 +126,7 @@ A binned or passed-out entry is written to the bin memory at edge ``A+5``
 4.1 Array and slots
 -------------------
 
-Each group has an array of ``ENTRIES`` = 96 sorted entries in its tile, and a
+Each group has an array of ``ENTRIES`` = 128 sorted entries in its tile, and a
 ring of eight slots of 32 entries in its bin memory. Slot 0 is the spill slot
 of the active window. Slot ``k`` (``k`` = 1 to 6) holds keys ``kW`` to
 ``(k+1)W - 1``. Slot 7 holds every key of ``7W`` and above. Every key in the
@@ -226,13 +226,13 @@ ins_data[31:0]    in     bits 31:12 signed key, bits 11:0 queue number
 head_credit       in     one credit returned
 head_hold         in     hold the head (no pop)
 spill_clear       in     clear the spill threshold
-head_valid        out    pop in this cycle
+head_valid        out    pop in this cycle, from registers through two gates
 head_data[31:0]   out    head entry, signed key and queue number, from a register
 out_valid         out    an entry left the array for slot 0, from a register
 out_data[31:0]    out    that entry, from a register
 out_pushed        out    1 pushed out, 0 diverted, from a register
 count[7:0]        out    entries in the array, from a register
-tile_active       out    array not empty or an insertion pending, from a register
+tile_active       out    array not empty or an insertion pending, from registers through one gate
 ================  =====  ================================================================
 
 6.2 Timing
@@ -292,7 +292,7 @@ The registers are listed below. Reset values apply after a core reset.
 =============  ==============  ====  ==========  ====================================================
 Address        Name            Type  Reset       Fields
 =============  ==============  ====  ==========  ====================================================
-0x000          ID              RO    0x54530460  [31:16] 0x5453, [15:8] CREDITS, [7:0] ENTRIES
+0x000          ID              RO    0x54530480  [31:16] 0x5453, [15:8] CREDITS, [7:0] ENTRIES
 0x004          BIN_SHIFT       RW    10          [4:0] s, 0 to 16
 0x008          TILE_ENABLE     RW    0xFF        [7:0] enqueue enable of each group
 0x00C          MBIST_CONTROL   WO    --          [0] write 1 to start; reads as 0

@@ -9,7 +9,7 @@ package tsort_pkg;
   localparam int ENTRY_BITS   = KEY_BITS + QUEUE_BITS;
 
   // Tile
-  localparam int ENTRIES      = 96;
+  localparam int ENTRIES      = 128;
   localparam int COUNT_BITS   = 8;
   localparam int TILE_CHAINS  = 8;
   localparam int CREDITS      = 4;

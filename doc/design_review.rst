@@ -1,0 +1,164 @@
+=============================
+Jolieta-TSORT Design Review
+=============================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it, in three passes: ordinary operation; limits, errors and mode changes; and a
+recomputation of the budgets. A second reading of the plan added R10 to R15.
+Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Bench runs are named by their plusargs (section 5 of the verification plan in
+the Jolieta-TSORT Specification).
+
+1. Findings
+===========
+
+The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With W = 64, tag 1000 re-bases V to 960 and tag 900 follows. Read
+       unsigned, its key puts it in slot 7, so it leaves after 1000 and is
+       written back on every refill from slot 7.
+     - high
+     - Keys are signed 20-bit numbers, so keys below W, negative ones included,
+       go to the array. When slot 7 is the first slot in use, V jumps to its
+       smallest key rounded down to W.
+     - Bench: directed run (arrivals behind V into an empty and a busy tile,
+       the 2^20 wrap, a lone far entry in slot 7 with ``REFILL_COUNT`` and the
+       stall length checked); random runs; reference model.
+   * - R2
+     - A registered pop from the lane removes an entry that was inserted ahead
+       of the head one cycle earlier, so one entry is lost and one leaves
+       twice.
+     - high
+     - The tile decides the pop itself from a credit counter, in the same
+       cycle as any insertion. The lane returns a credit for each dequeue, and
+       its output stage holds ``CREDITS`` = 4 entries.
+     - Bench: scoreboard on every dequeue in every run; directed
+       insert-ahead-of-head case; workload figure ``gtags_per_s`` of 6.4.
+   * - R3
+     - A refill reads slot 0 while a passed-out entry is still on its way
+       there, so the entry is dropped or overtaken. A binned entry can land
+       after a rotation, in the wrong slot.
+     - high
+     - Each lane tracks every accepted entry until it reaches the array or
+       the memory. Refill, rotation, re-bin and re-base start only with
+       enqueue stalled and nothing in flight.
+     - Bench: directed pops coinciding with pass-outs and binned writes at
+       each pipeline depth; the scoreboard's loss check.
+   * - R4
+     - Two push-outs of equal keys D2 and D1 with a diversion D3 between them
+       leave slot 0 as D2, D3, D1, and a refill reverses D1 and D2.
+     - high
+     - Pushed-out entries fill slot 0 from its top down, diverted ones from
+       its bottom up. A refill reads the pushed part upward and then the
+       diverted part in write order.
+     - Bench: directed equal-key case through push-out, diversion and refill;
+       the arrival-order check among equal keys in every run.
+   * - R5
+     - 33 entries in [W, 2W) overflow slot 1 into slot 2, and a full array
+       with deq_ready low overflows slot 0.
+     - high
+     - Slot counts include entries in flight from acceptance, and
+       ``enq_ready`` is a register that falls at 32 - D entries (D = 5).
+     - Bench: a run that fills each slot and slot 0 with deq_ready low and
+       checks that nothing is lost.
+   * - R6
+     - MBIST starts with all tiles disabled, a tile is then enabled and a
+       binned write meets a March write on the single write port.
+     - high
+     - MBIST starts only with every tile disabled and every count and
+       in-flight count at zero; a tile enable write while MBIST runs gets
+       ERROR, as does a refused start.
+     - Bench: register run that tries both and checks the responses, the
+       MBIST verdict and that no entry appears.
+   * - R7
+     - A 2 ns core reset in the middle of a register write lets the core
+       perform a write that the fabric answered with ERROR; a retry then
+       applies it twice.
+     - medium
+     - Minimum reset lengths of 20 ns (16 clk and 8 hclk cycles). The fabric
+       decides ERROR before raising a request and waits for the acknowledge
+       to fall before each new one. After a reset the core takes a request
+       only once it has seen the request low.
+     - Bench: reset run at the minimum lengths, alone and together, swept over
+       each cycle of a transfer between the clocks, with the exactly-once rule
+       checked; gate-level runs from random start states in sign-off.
+   * - R8
+     - With four chains a tile of 128 entries holds about 1,132 flops a
+       chain, over the 1,024 limit.
+     - medium
+     - Eight chains a tile, under 1,024 flops a chain for any ``ENTRIES`` in
+       range.
+     - Scan shift simulation through every chain; the floorplan and scan
+       target check (chain lengths).
+   * - R9
+     - With lane registers balanced to the tiles, the output path adds up to
+       693 ps against the 655 ps left after the budget.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, so the insertion delay cancels and about 350 ps remain
+       used. The port registers are balanced to one arrival.
+     - Sign-off timing of the top in func at SS (slack, sdc, clocks); flat
+       timing across the hierarchy.
+   * - R10
+     - With s = 18, V = 0 and tag 200,000 held, tag 530,000 reads as a
+       negative key and leaves first, although the two tags are only 330,000
+       apart.
+     - high
+     - ``BIN_SHIFT`` is limited to 16 (larger writes get ERROR), and exact
+       order is guaranteed only while each new tag lies within 2^19 - W of
+       every held tag and of the last dequeued one.
+     - Bench: directed case at that limit; register run (``BIN_SHIFT`` of 17
+       refused).
+   * - R11
+     - With random keys in a fixed window the array fills with the largest
+       keys, so after 10,000 cycles an insertion moves under one entry and
+       the full-load power is far below real traffic.
+     - high
+     - The full-load workload draws each tag as the last dequeued tag plus a
+       random increment, with ``BIN_SHIFT`` = 16 for the whole run.
+     - Workload run prints ``moved_per_insert`` and asserts that it stays
+       high.
+   * - R12
+     - After one spill every later tag is diverted to slot 0, enqueue stops
+       at 27 entries and waits 69 cycles for the array to empty.
+     - high
+     - Slot 0 is refilled as soon as the array has room for all its entries.
+       Its keys all lie above the array's, so order is kept.
+     - Bench: directed spill case measuring the stall; random runs.
+   * - R13
+     - March C- writes whole words, so a write-mask bit stuck enabled passes
+       MBIST and later corrupts the neighbouring entry of a shared word.
+     - high
+     - Steps M6 to M10 write with each half and with no bit enabled and check
+       that masked bits keep their value.
+     - Bench: MBIST run with a mask bit stuck enabled in one memory, which
+       must fail that memory alone.
+   * - R14
+     - A refill inserts 1500 and then 1100 from an unsorted slot, and the tile
+       pops 1500 in between, since no port stops a pop.
+     - high
+     - New tile input ``head_hold``. The lane raises it with the first refill
+       insertion and keeps it up through the last.
+     - Bench: directed refill of an unsorted slot with the output stage
+       empty; the order check in every run.
+   * - R15
+     - With deq_ready low, tags 50 and 60 are popped into the output stage,
+       then tag 10 arrives and leaves third. The plan did not say whether
+       that is allowed.
+     - medium
+     - The specification states that order is decided at the pop, that an
+       entry in the output stage is never overtaken, and that the stage holds
+       exactly 4 entries.
+     - Bench: directed case; the scoreboard's order check allows exactly
+       that window.

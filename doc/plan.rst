@@ -1,0 +1,333 @@
+=================================
+Jolieta-TSORT Specification
+=================================
+
+1. Description
+==============
+
+Jolieta-TSORT is the tag sorter of the router traffic manager. It keeps the
+packets of eight port groups in order of virtual finish time and hands each
+group's packet with the smallest finish tag to the queue manager, one per
+group and cycle. The chip carries four of these blocks, one per egress
+pipeline.
+
+The block is built in ASAP7 at 800 MHz. It consists of eight sorting tiles
+(level ``tsort_tile``, hardened once and placed eight times) and a top level
+(``tsort``) that holds a lane for each group with its bin memory, the AHB-Lite
+register port, the registers and counters, the memory self-test and the reset
+control.
+
+What is seen at the ports and registers is specified in the Jolieta-TSORT
+Interface Specification. This document gives the structure, the sizes and
+the budgets behind it.
+
+2. Operation
+============
+
+2.1 Two-level sort
+------------------
+
+Each group orders its entries by a signed 20-bit key, the finish tag less the
+group's virtual time ``V``. Entries whose key lies in the active window (below
+the bin width ``W``) are kept fully sorted in the tile, a sorted insertion array
+of ``ENTRIES`` = 128 registers. In every cycle the tile takes one new entry,
+compares it with all entries at once, and inserts it in place while the head
+leaves. Entries beyond the window are binned by key into seven slots of a
+ring held in the group's bin memory, and an eighth slot takes what a full
+array pushes out. When the array drains, the lane refills it from the next
+slot in use.
+
+2.2 Throughput and latency
+--------------------------
+
+With the array holding entries and ``deq_ready`` high, each group dequeues one
+entry in every cycle, so the block moves 8 entries a cycle, 6.4 G tags/s at
+800 MHz. Refills stall the group's enqueue and hold its head. An entry that is
+the smallest key of its group reaches ``deq_data`` four cycles after its
+enqueue edge, against a requirement of five.
+
+3. Units
+========
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers
+stand behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Unit
+     - Function
+   * - tsort_tile
+     - input stage
+     - insertion registers, copied once for each group of about 16 entries so
+       that the broadcast is off the insertion loop
+   * - tsort_tile
+     - entry array
+     - per entry a 20-bit key compare, the neighbour selects and a four-way
+       next-state choice (keep, left neighbour, right neighbour, new entry),
+       and the entry's clock gate
+   * - tsort_tile
+     - head control
+     - credit counter; pops the head in any cycle with a credit, in the same
+       cycle as an insertion, unless the lane holds the head
+   * - tsort_tile
+     - spill control
+     - pushed-out and diverted entries, spill threshold
+   * - tsort
+     - lane (x8)
+     - enqueue port register, key subtract and slot choice, slot counts and
+       pointers, bin memory port control, refill, rotation, re-bin and re-base
+       sequencer, in-flight tracking, key-to-tag add, dequeue output stage
+   * - tsort
+     - AHB-Lite slave
+     - fabric domain, four-phase request and acknowledge handshake to the core
+   * - tsort
+     - registers
+     - core domain: bin width, tile enables, MBIST control, counters and status
+   * - tsort
+     - MBIST
+     - March C- and masked-write steps on all eight memories through both
+       ports, pass and fail per memory
+   * - tsort
+     - reset control
+     - one synchronizer per domain, registered reset fan-out to lanes and
+       tiles
+
+4. Pipeline
+===========
+
+The pipeline below counts rising ``clk`` edges from the enqueue transfer at
+edge A.
+
+======  ===================================================================
+Edge    Action
+======  ===================================================================
+A       entry captured in the lane input register (block port register)
+A+1     key computed and slot chosen, lane key register
+A+2     tile input registers (one copy for each group of 16 entries)
+A+3     insertion, push-out or diversion in the tile
+A+4     head popped into the lane output stage, ``deq_valid`` high
+A+5     bin memory write of a binned or passed-out entry (depth D = 5)
+======  ===================================================================
+
+The credit loop is four cycles long: a pop at cycle c is captured at the next
+edge, leaves on the port at the edge after, and its credit is registered in
+the lane and then in the tile, so that it can be spent again at cycle c + 4.
+Four credits therefore sustain one pop in every cycle, and the output stage
+holds four entries.
+
+5. Memories
+===========
+
+Each lane owns one fakeregfile_128x64 from the ASAP7 platform: 128 words of 64
+bits with one read port and one write port with a bit mask, 8.36 x 33.6 um,
+all pins on one long edge on M4, and one typical timing view. Slot k occupies
+16 words, two entries to a word. The memory holds tags, not keys, so a
+rotation or a jump of ``V`` rewrites nothing: each entry's key is formed as it
+is read. The read port serves refill, re-bin and MBIST, the write port
+binning, spill, write-back, re-bin and MBIST. Both port clocks are gated by
+their enables, so an idle lane clocks no memory. The project keeps its own
+model of the macro, because the platform ships none with the macro's pins.
+
+Timing figures that rest on the memory's typical-only view are estimates, and
+sign-off derates the memory by 10 %.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below.
+
+=====  =====  ========  =========  ==================================
+Clock  Port   func      shift      Uncertainty, setup / hold
+=====  =====  ========  =========  ==================================
+clk    clk    1.25 ns   10 ns      35 ps / 8 ps
+hclk   hclk   2.5 ns    10 ns      75 ps / 8 ps (func), 35 / 8 (shift)
+=====  =====  ========  =========  ==================================
+
+``hclk`` is asynchronous to ``clk``. The only crossings are the register
+handshake (request into the core, acknowledge back, each through a two-flop
+synchronizer with its payload held stable) and the core reset state into the
+fabric domain.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``hrst_n`` are asserted asynchronously and released through one
+two-flop synchronizer per domain. The core reset then reaches every lane, tile,
+register and the MBIST through one register stage, so all core logic leaves
+reset on the same edge. Only valid and control registers are reset. Both
+resets must be held for at least 20 ns (16 ``clk`` and 8 ``hclk`` cycles),
+which covers the two synchronizers, the fan-out and the abort of a register
+handshake.
+
+6.3 Modes
+---------
+
+Mode func holds ``scan_en`` and ``test_mode`` at 0. Mode shift holds both at 1
+and runs both clocks at 100 MHz. Setup is signed off at SS (0.63 V, 100 C),
+hold at SS and FF, with 5 % on-chip variation.
+
+7. Floorplan
+============
+
+7.1 Tile
+--------
+
+The first estimate gives a tile of about 24,000 cells and 3,400 flops, about
+3,100 um2 of cell area. At the starting utilization of 52 % that needs a core
+of about 6,000 um2, a 2:1 rectangle of about 110 x 55 um. The size is redone
+from each synthesis (runs/). All pins lie on the long edge facing the spine.
+The M6 band farthest from that edge, a third of the tile height, carries no
+tile wire or pin and is left to the top's enqueue and dequeue nets that pass
+over the tile.
+
+7.2 Top
+-------
+
+The tiles sit in two rows of four, the north row in R0 and the south row
+mirrored (MX), so that every tile's pins face the spine. Channels between
+tiles are at most 10 um. The spine runs west to east between the rows. Each
+column of the spine holds the lanes of its north and south tile, with their two
+memories side by side in the middle and pins facing their own lane; the
+memory height (33.6 um) sets the spine at about 40 um. The AHB-Lite slave, the
+registers and the MBIST sit in the middle of the spine. Enqueue pins are on
+the west edge, dequeue pins on the east edge, AHB-Lite pins on the north edge.
+Repeaters for nets that pass over tiles sit in the channels and the spine. The
+die is about 490 x 160 um.
+
+8. Power grid
+=============
+
+Supply comes from bumps on a 50 um pitch over the whole block, VDD and VSS
+alternating. The top grid has M9 and M8 straps under the bumps and M7 straps
+down to the tiles' M6 supply pins and the spine rails. The tile grid has M1
+rails, straps up to M5 and M6 supply pins outside the reserved band.
+
+Static IR drop may reach 3 % per rail at 1.25 times the full-load power. Since
+static drop is linear in current, that is 2.4 % at full-load power. The tile and
+top drops add, so the budget is split as 0.6 % in the tile and 1.8 % in the
+top. Each memory counts as 2 mW. Full-load power is estimated at 100 mW (about
+1.3 W/mm2) until the first power run.
+
+9. Timing budget
+================
+
+9.1 Insertion loop
+------------------
+
+The loop is the critical path. Its estimate at SS is listed below.
+
+=================================  ========
+Stage                              Estimate
+=================================  ========
+clock to output                    60 ps
+broadcast from the local copy      80 ps
+20-bit compare                     180 ps
+select and neighbour logic         60 ps
+select fan-out                     60 ps
+next-state choice                  50 ps
+setup                              25 ps
+uncertainty                        35 ps
+on-chip variation                  30 ps
+total, of 1,250 ps                 580 ps
+=================================  ========
+
+Most cells stay RVT and LVT. SLVT is held to at most 25 % of the cells at each
+level.
+
+9.2 Port budgets
+----------------
+
+Inputs of the enqueue and dequeue interfaces arrive 625 ps after the clock, and
+their outputs must leave 560 ps before the next edge. AHB-Lite ports have
+1,000 ps each way on ``hclk``. Every port is registered in its lane next to the
+tile, and the budgets count from the mean clock arrival at the port registers,
+so those registers are balanced to one arrival and the insertion delay
+cancels. The longest output path runs about 450 um from a lane to the east
+edge: clock to output (70 to 117 ps at SS), 450 um of repeated M6 (about
+190 ps) and the port driver (25 ps) give about 350 ps of the 655 ps left after
+the budget and the uncertainty. The memory pins need 50 ps of hold.
+
+9.3 Tile boundary
+-----------------
+
+Every tile input is driven by a lane register and captured by a tile register,
+and every tile output leaves a tile register (``head_valid`` after a few gates),
+so each path across the boundary spends one cycle on one wire. The tile's
+constraints give half of the period to each side of the boundary, less the
+lane's own logic after ``head_data`` (the key-to-tag add).
+
+10. Power
+=========
+
+Power is taken on the final netlist with extracted parasitics at the typical
+corner, for the three workloads below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Workload
+     - Traffic
+     - Target, standard cells only
+   * - full load
+     - every tile full, one enqueue and one dequeue on every group in every
+       cycle, tags advancing from the last dequeued tag by a random increment,
+       no refill
+     - reference; 8 entries a cycle
+   * - idle
+     - every tile empty, no requests, no register access
+     - at most 15 % of full load; no memory enable asserts
+   * - partial
+     - groups 0 and 4 at full rate, six groups empty
+     - at most 40 % of full load
+
+The tile gate stops an empty tile, the entry gates stop empty entries, and the
+memory clocks are gated by their enables. At least 90 % of the flops sit behind
+a clock gate.
+
+11. Test
+========
+
+Every flop is a scan flop except the synchronizer stages, which ``test_mode``
+bypasses. Each tile has eight chains. The top has 65 chains: chain m (0 to 63)
+runs through chain m mod 8 of tile m / 8 and through core flops of the top,
+and chain 64 holds the ``hclk`` flops. No chain mixes clocks or exceeds 1,024
+flops. Every clock gate is an ICG cell whose test enable is ``scan_en``.
+
+The bin memories are tested by the MBIST (Interface Specification, section
+8). Its sequence is a March test, as described in Testability, Reliability,
+Safety and Hardware Security, section Built-In Self-Test and Boundary Scan:
+March C- over increasing and decreasing addresses, extended by masked writes
+that test the write mask.
+
+12. Targets
+===========
+
+The targets and where they are judged are listed below. The sign-off command
+judges those marked "sign-off" against the limits of each level; the project's
+own scripts judge the rest.
+
+=================================================  ===============
+Target                                             Judged by
+=================================================  ===============
+setup at SS, hold at SS and FF, every mode         sign-off
+port budgets and skew at port registers            sign-off
+IR drop: tile 0.6 %, top 1.8 %                     sign-off
+routing layers: tile M1-M6, top M1-M7, M8-M9 power sign-off
+throughput of 6.4 G tags/s (bench figure)          sign-off
+cell ceiling of each level                         sign-off
+utilization 52 %, channels at most 10 um           own check
+M6 reservation, pin sides, macro orientation       own check
+SLVT share at most 25 % of cells, each level       own check
+at least 90 % of flops behind clock gates          own check
+idle at most 15 %, partial at most 40 %            own check
+no memory enable in the idle run                   bench
+scan chains, four-state reset, flat timing         own check
+latency at most 5 cycles                           bench
+=================================================  ===============
