@@ -115,9 +115,12 @@ The findings and their fixes are listed below.
        negative key and leaves first, although the two tags are only 330,000
        apart.
      - high
-     - ``BIN_SHIFT`` is limited to 16 (larger writes get ERROR), and exact
-       order is guaranteed only while each new tag lies within 2^19 - W of
-       every held tag and of the last dequeued one.
+     - ``BIN_SHIFT`` is limited to 16 (larger writes get ERROR). Exact order
+       is guaranteed while every tag since the group was last empty lies in
+       one window of 2^19 - W, which keeps every key from wrapping. The
+       reference model's own tests showed that a pairwise bound is not
+       enough (three tags 350,000 apart go round the circle), so the
+       specification states the window form.
      - Bench: directed case at that limit; register run (``BIN_SHIFT`` of 17
        refused).
    * - R11

@@ -79,10 +79,15 @@ is never overtaken: an entry enqueued later leaves after it even if its key is
 smaller. With ``deq_ready`` held low, therefore, up to 4 entries are committed
 ahead of any entry enqueued afterwards.
 
-The order is exact while every tag enqueued to a group lies within
-``2^19 - W`` of every tag that the group holds and of the last tag that it
-dequeued, the difference taken modulo ``2^20``. Beyond that span the order is
-free, and no entry is lost or duplicated.
+The order is exact while every key is formed without wrapping, that is
+while the true distance of each held tag from ``V`` (``VIRTUAL_TIME``) lies in
+``[-2^19, 2^19)``. A condition that does not involve ``V`` is sufficient: every
+tag enqueued to the group since it was last empty, held or dequeued, lies in one
+window of ``2^19 - W`` tags, counted modulo ``2^20``. ``V`` is then always within
+that window or at most ``W`` below it. Tags that lie apart pair by pair only
+(three tags 350,000 apart, say) or that drift behind ``V`` without the group
+emptying can break the order. Beyond these bounds the order is free, and no
+entry is lost or duplicated.
 
 2.4 Bin width
 -------------
@@ -277,7 +282,8 @@ a four-phase request and acknowledge handshake and takes wait states.
 The slave answers ERROR, without raising a request to the core, for
 
 - an unmapped address, a size other than word, or a misaligned address;
-- a write to a read-only register, or a ``BIN_SHIFT`` value above 16;
+- a write to a read-only register, or a ``BIN_SHIFT`` write whose bits 4:0
+  exceed 16;
 - any access while the fabric side sees the core logic in reset.
 
 The core answers ERROR, with no effect, for the cases in section 7.3. An
