@@ -1,0 +1,42 @@
+# ============================================================================
+# platform.mk : ASAP7 kit files read by the layout stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export KIT_DIR        ?= $(FLOW_HOME)/platforms/asap7
+export KIT_SITE       ?= asap7sc7p5t
+export KIT_TAP_CELL   ?= TAPCELL_ASAP7_75t_R
+export KIT_TRACKS_TCL ?= $(KIT_DIR)/openRoad/make_tracks.tcl
+export KIT_RC_TCL     ?= $(KIT_DIR)/setRC.tcl
+
+KIT_VTS                := R L SL
+KIT_LIB_DIR            := $(KIT_DIR)/lib/NLDM
+
+export KIT_TECH_LEF   ?= $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+export KIT_CELL_LEFS  ?= $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export KIT_SRAM_LEF   ?= $(KIT_DIR)/lef/fakeregfile_128x64.lef
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+kit_libs = $(foreach vt,$(KIT_VTS), \
+             $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export KIT_LIBS_SLOW  ?= $(strip $(call kit_libs,SS))
+export KIT_LIBS_FAST  ?= $(strip $(call kit_libs,FF))
+export KIT_LIBS_TYP   ?= $(strip $(call kit_libs,TT))
+
+# The memory has a typical view only, used at every corner
+export KIT_SRAM_LIB   ?= $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the sub-x1 sizes crowd the pins of M1
+export KIT_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *_SL

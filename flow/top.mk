@@ -1,0 +1,46 @@
+# ============================================================================
+# top.mk : layout settings of tsort by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export TOP_CHANNEL               ?= 8.1
+export TOP_MARGIN_WEST_EAST      ?= 5.4
+export TOP_MARGIN_NORTH_SOUTH    ?= 2.16
+export TOP_SPINE_HEIGHT          ?= 40.5
+export TOP_SRAM_GAP              ?= 2.16
+export TOP_MACRO_HALO            ?= 1.08
+export TOP_CONTROL_WIDTH         ?= 32.4
+export TOP_PIN_LAYER_WEST_EAST   ?= M6
+export TOP_PIN_LAYER_NORTH_SOUTH ?= M5
+export TOP_NORTH_PIN_PITCH       ?= 0.192
+export TOP_SOUTH_PIN_PITCH       ?= 0.144
+export TOP_TAP_DISTANCE          ?= 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export TOP_BUMP_PITCH            ?= 50
+export TOP_M5_STRAP_WIDTH        ?= 0.12
+export TOP_M5_STRAP_PITCH        ?= 5.4
+export TOP_M6_STRAP_WIDTH        ?= 0.288
+export TOP_M6_STRAP_PITCH        ?= 5.4
+export TOP_M7_STRAP_WIDTH        ?= 0.544
+export TOP_M7_STRAP_PITCH        ?= 10.8
+export TOP_M8_STRAP_WIDTH        ?= 1.2
+export TOP_M8_STRAP_PITCH        ?= 6.25
+export TOP_M9_STRAP_WIDTH        ?= 1.2
+export TOP_M9_STRAP_PITCH        ?= 6.25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export TOP_MIN_LAYER             ?= M2
+export TOP_MAX_LAYER             ?= M7
+export TOP_CLOCK_MIN_LAYER       ?= M4
+export TOP_PLACE_DENSITY         ?= 0.60
+# The placer's own buffering of the half-spread top added some 22,000
+# buffers, so the top leaves timing repair to the steps after the clock tree
+export TOP_PLACE_KEEP_RESIZE     ?= 0
+export TOP_DERATE                ?= 0.05
