@@ -199,8 +199,12 @@ multiple of ``W``, so that the entry goes to the array. The group takes a new
 - the core logic is in reset, or tile ``n`` is disabled in ``TILE_ENABLE``;
 - a refill, re-bin or the drain before one is running;
 - MBIST is running;
-- any slot, slot 0 included, holds ``32 - D`` entries or more, counting the
-  entries in flight that can reach it.
+- any slot, slot 0 included, holds ``32 - D`` = 27 entries or more, counting
+  the entries in flight that can reach it (every entry in flight to the tile
+  counts against slot 0, since each can cause one pass-out).
+
+Because ``enq_ready`` is a register computed from counts one cycle old, up to
+29 entries can reach one slot before the stall takes effect.
 
 A full slot therefore stalls the whole group's enqueue. No slot ever holds
 more than 32 entries, and no entry is lost.
@@ -262,10 +266,12 @@ threshold.
 6.3 Head hold
 -------------
 
-The lane raises ``head_hold`` in the cycle in which it drives the first
-refill insertion and keeps it high through the cycle in which it drives the
-last one, so that no pop takes place until the last refill entry is in the
-array.
+The lane raises ``head_hold`` no later than the cycle in which it drives the
+first refill insertion and keeps it high at least through the cycle in which
+it drives the last one, so that no pop takes place until the last refill entry
+is in the array. In a slot-0 refill and a rotation the hold spans exactly those
+cycles. In a slot-7 jump the last insertion is known only once the slot has
+been read, so the hold lasts until the read of slot 7 and its write-backs end.
 
 7. Register port
 ================

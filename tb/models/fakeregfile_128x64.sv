@@ -33,6 +33,7 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       rdata_out <= faulted(raddr_in, memory[raddr_in]);
       read_accesses++;
+      reads_by_path[path]++;
     end
   end
 
@@ -45,6 +46,7 @@ module fakeregfile_128x64 (
         mask[mask_fault_bit[5:0]] = 1'b1;
       memory[waddr_in] <= faulted(waddr_in, (memory[waddr_in] & ~mask) | (wdata_in & mask));
       write_accesses++;
+      writes_by_path[path]++;
     end
   end
 

@@ -20,6 +20,10 @@ package tsort_sram_fault_pkg;
   longint unsigned write_accesses = 0;
   longint unsigned enable_rises   = 0;
 
+  // Activity of each instance, by hierarchical path
+  longint unsigned reads_by_path[string];
+  longint unsigned writes_by_path[string];
+
   function automatic bit in_scope(string path, string scope);
     if (scope.len() == 0)
       return 1'b1;
