@@ -2,6 +2,9 @@
 # tile.mk : layout settings of tsort_tile by stage
 # ============================================================================
 
+# Stages in order, each a script of the same name
+TILE_STAGES := floorplan power place
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

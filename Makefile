@@ -1,0 +1,238 @@
+# ============================================================================
+# Makefile : synthesis, layout and sign-off of Jolieta-TSORT
+# ============================================================================
+# Every target rebuilds from committed files into build/. A stage reruns when
+# the content of its inputs or settings changes, not when a file is touched.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+.SECONDEXPANSION:
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       ?= build
+LEVELS      := tsort_tile tsort
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/tile.mk
+include flow/top.mk
+
+# ============================================================================
+# Levels
+# ============================================================================
+tsort_tile_SDC       := sdc/tsort_tile.sdc
+tsort_tile_SHIFT_SDC := sdc/tsort_tile_shift.sdc
+tsort_tile_CLOCKS    := clk
+tsort_tile_FLOW      := tile
+
+tsort_SDC            := sdc/tsort_func.sdc
+tsort_SHIFT_SDC      := sdc/tsort_shift.sdc
+tsort_CLOCKS         := clk hclk
+tsort_FLOW           := top
+tsort_BLACKBOX       := tsort_tile
+
+# Tile views for the top, one timing view a corner
+TILE_VIEWS           := $(BUILD)/tsort_tile/views
+TILE_VIEW_CORNERS    := slow typ fast
+TILE_VIEW_STAGE      ?= place
+TILE_LEF             := $(TILE_VIEWS)/tsort_tile.lef
+tile_lib              = $(TILE_VIEWS)/tsort_tile_$(1).lib
+tsort_VIEWS          := $(call tile_lib,slow) $(TILE_LEF)
+
+# The top's layout reads the bin memory and the tile views beside the kit
+tsort_LAYOUT_ENV     := EXTRA_LIBS_SLOW="$(KIT_SRAM_LIB) $(call tile_lib,slow)" \
+                        EXTRA_LIBS_TYP="$(KIT_SRAM_LIB) $(call tile_lib,typ)" \
+                        EXTRA_LIBS_FAST="$(KIT_SRAM_LIB) $(call tile_lib,fast)" \
+                        EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)"
+tsort_LAYOUT_INPUTS  := $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner))) $(TILE_LEF)
+
+# Stages of the layout flow, in order
+tsort_tile_STAGES    := $(TILE_STAGES)
+tsort_STAGES         := $(TOP_STAGES)
+
+rtl_files = $(shell python3 scripts/design_files.py designs/$(1).json)
+flow_common := flow/common.tcl flow/scan.tcl flow/platform.mk
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the given words and the hashes of its prerequisites, and is
+# rewritten only when they change, so its date moves with the content.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Values of the layout settings that a level's flow exports, as make sees them
+settings_of = $(foreach name,$(shell sed -n 's/^export *\([A-Z0-9_]*\).*/\1/p' $(1)),$(name)=$($(name)))
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+.PHONY: synth synth-tile synth-top
+synth: synth-tile synth-top
+synth-tile: $(BUILD)/tsort_tile/synth/netlist.v
+synth-top: $(BUILD)/tsort/synth/netlist.v
+
+$(BUILD)/%/synth/inputs.sha256: designs/%.json $$(call rtl_files,$$*) $$($$*_SDC) \
+                                $(SYNTH_INPUTS) $$(wildcard $$($$*_VIEWS)) FORCE
+	$(call stamp,$(SYNTH_VERSION) $($*_BLACKBOX))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha256
+	python3 scripts/design_files.py designs/$*.json > $(@D)/rtl.f
+	$(SYNTH) $* $(@D)/rtl.f $($*_SDC) $(@D) $(KIT_DIR) $($*_BLACKBOX) $($*_VIEWS)
+
+# ============================================================================
+# Layout
+# ============================================================================
+# $(1) level, $(2) stage, $(3) previous stage (empty for the first)
+define layout_stage
+$(BUILD)/$(1)/layout/$(2).sha256: $(if $(3),$(BUILD)/$(1)/layout/$(3).odb,$(BUILD)/$(1)/synth/netlist.v) \
+                                  flow/$($(1)_FLOW)/$(2).tcl flow/$($(1)_FLOW).mk $(flow_common) \
+                                  $($(1)_SDC) $($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call settings_of,flow/platform.mk flow/$($(1)_FLOW).mk))
+
+$(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).sha256
+	@mkdir -p $(BUILD)/$(1)/reports
+	LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth/netlist.v SDC=$($(1)_SDC) \
+	IN_DB=$(if $(3),$(BUILD)/$(1)/layout/$(3).odb) \
+	OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) REPORT_DIR=$(BUILD)/$(1)/reports $($(1)_LAYOUT_ENV) \
+	$(PNR) -log $$(@:.odb=.log) flow/$($(1)_FLOW)/$(2).tcl
+
+$(BUILD)/$(1)/layout/$(2).v: $(BUILD)/$(1)/layout/$(2).odb scripts/write_netlist.tcl
+	IN_DB=$$< OUT_NETLIST=$$@ $(PNR) -log $$(@:.v=_netlist.log) scripts/write_netlist.tcl
+endef
+
+# Rules for each stage, each fed by the one before it
+chain = $(if $(3),$(eval $(call layout_stage,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(firstword $(3)),$(wordlist 2,99,$(3))))
+$(foreach level,$(LEVELS),$(call chain,$(level),,$($(level)_STAGES)))
+
+.PHONY: tile-floorplan tile-place top-floorplan top-place
+tile-floorplan: $(BUILD)/tsort_tile/layout/floorplan.odb
+tile-place: $(BUILD)/tsort_tile/layout/place.odb
+top-floorplan: $(BUILD)/tsort/layout/floorplan.odb
+top-place: $(BUILD)/tsort/layout/place.odb
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+# Views leave out the port drivers, whose delay would be counted into every
+# arc, and each corner has a session of its own.
+.PHONY: tile-views
+tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner))) $(TILE_LEF)
+
+$(TILE_VIEWS)/tsort_tile_views.sdc: $(tsort_tile_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/tsort_tile_%.lib: $(BUILD)/tsort_tile/layout/$(TILE_VIEW_STAGE).odb \
+                                $(TILE_VIEWS)/tsort_tile_views.sdc flow/tile/abstract.tcl
+	LEVEL=tsort_tile SDC=$(TILE_VIEWS)/tsort_tile_views.sdc CORNER=$* IN_DB=$< \
+	OUT_LIB=$@ OUT_LEF=$(if $(filter slow,$*),$(TILE_LEF)) REPORT_DIR=$(BUILD)/tsort_tile/reports \
+	$(PNR) -log $(@:.lib=.log) flow/tile/abstract.tcl
+
+$(TILE_LEF): $(call tile_lib,slow)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The placed tile netlist, the last that CI builds, against the RTL
+EQUIV_STAGE ?= place
+EQUIV_NETLIST := $(BUILD)/tsort_tile/layout/$(EQUIV_STAGE).v
+
+.PHONY: equivalence
+equivalence: $(BUILD)/tsort_tile/equivalence/passed
+
+$(BUILD)/tsort_tile/equivalence/passed: $(EQUIV_NETLIST) $(BUILD)/tsort_tile/synth/netlist.v $(EQUIV_INPUTS)
+	@rm -f $@
+	$(EQUIV) tsort_tile $(BUILD)/tsort_tile/synth/rtl.f $< $(BUILD)/tsort_tile/synth/hints \
+	  $(@D) $(KIT_DIR) "$(tsort_tile_CLOCKS)"
+	touch $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+SIGNOFF := signoff run -j $(SIGNOFF_CORES)
+
+# Constraints against the limits, on the placed tile and the synthesized top
+TILE_EARLY_DB ?= $(BUILD)/tsort_tile/layout/place.def
+TOP_EARLY_DB  ?= $(BUILD)/tsort/synth/netlist.v
+
+.PHONY: early early-tile early-top
+early: early-tile early-top
+early-tile: $(TILE_EARLY_DB)
+	$(SIGNOFF) signoff/tsort_tile.toml --early $< --out $(BUILD)/signoff/tsort_tile.early
+early-top: $(TOP_EARLY_DB)
+	$(SIGNOFF) signoff/tsort.toml --early $< --out $(BUILD)/signoff/tsort.early
+
+$(BUILD)/tsort_tile/layout/place.def: $(BUILD)/tsort_tile/layout/place.odb
+$(BUILD)/tsort/layout/place.def: $(BUILD)/tsort/layout/place.odb
+
+# Legality, supplies and constraints of the placed tile. check-stage-fault
+# shows the check failing on a broken copy of the database.
+STAGE_CHECK_ENV = LEVEL=tsort_tile SDC=$(tsort_tile_SDC) REPORT_DIR=$(BUILD)/tsort_tile/reports/check_stage
+
+.PHONY: check-stage check-stage-fault
+check-stage: $(BUILD)/tsort_tile/layout/place.odb
+	$(STAGE_CHECK_ENV) IN_DB=$< $(PNR) -log $(BUILD)/tsort_tile/reports/check_stage.log scripts/check_stage.tcl
+
+check-stage-fault: $(BUILD)/tsort_tile/layout/place.odb
+	IN_DB=$< OUT_DB=$(BUILD)/tsort_tile/reports/broken.odb $(PNR) -log $(BUILD)/tsort_tile/reports/broken.log \
+	  tests/cases/break_stage.tcl
+	! $(STAGE_CHECK_ENV) IN_DB=$(BUILD)/tsort_tile/reports/broken.odb \
+	  $(PNR) -log $(BUILD)/tsort_tile/reports/check_broken.log scripts/check_stage.tcl
+	! $(STAGE_CHECK_ENV) SDC=tests/cases/bad_tile_constraints.sdc IN_DB=$< \
+	  $(PNR) -log $(BUILD)/tsort_tile/reports/check_bad_sdc.log scripts/check_stage.tcl
+
+# Floorplan and scan targets of the placed tile
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/netlist.v $(TILE_LEF)
+	python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $< --settings flow/platform.mk flow/tile.mk \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
+
+# Testbench, design rules and mutants on the RTL
+.PHONY: bench bench-tile bench-top
+bench: bench-top bench-tile
+bench-top:
+	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tsort.bench
+bench-tile:
+	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench --out $(BUILD)/signoff/tsort_tile.bench
+
+# ============================================================================
+# Continuous integration and sign-off
+# ============================================================================
+# The bench and the flow run side by side, each step in order within its group
+CI_BENCH_STEPS ?= bench-top bench-tile
+CI_FLOW_STEPS  ?= synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
+
+.PHONY: ci
+ci:
+	bash scripts/ci_run.sh "$(CI_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
+
+# Every level from a clean build, then the whole sign-off of each; outside CI
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+signoff-tile: $(BUILD)/tsort_tile/layout/final.def
+	$(SIGNOFF) signoff/tsort_tile.toml --out $(BUILD)/signoff/tsort_tile
+signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def
+	$(SIGNOFF) signoff/tsort.toml --out $(BUILD)/signoff/tsort
+
+$(BUILD)/%/layout/final.def:
+	@echo "The layout flow ends at $(lastword $($*_STAGES)) for now; routing and the final database are not scripted yet" >&2
+	@exit 1
+
+.PHONY: versions clean
+versions:
+	@echo "$(TOOL_VERSIONS)"
+
+clean:
+	rm -rf $(BUILD)/tsort_tile $(BUILD)/tsort $(BUILD)/signoff

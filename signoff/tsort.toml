@@ -1,0 +1,113 @@
+# ============================================================================
+# tsort.toml : sign-off of the block top
+# ============================================================================
+include = "signoff/tsort.limits.toml"
+design  = "designs/tsort.json"
+
+[files]
+synth = "build/tsort/synth/netlist.v"
+def   = "build/tsort/layout/final.def"
+gds   = "build/tsort/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["sdc/tsort_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/tsort_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beside the specification's
+# ----------------------------------------------------------------------------
+# Clocks and resets need only their driver. Scan ports get half of their
+# clock's period in the functional mode, and every port half of the shift
+# period in the shift mode.
+[[timing.port]]
+name   = ["clk", "hclk", "rst_n", "hrst_n"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/tsort_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tsort_tile"
+lef  = "build/tsort_tile/views/tsort_tile.lef"
+gds  = "build/tsort_tile/layout/final.gds"
+lib  = { slow = "build/tsort_tile/views/tsort_tile_slow.lib", typical = "build/tsort_tile/views/tsort_tile_typ.lib", fast = "build/tsort_tile/views/tsort_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hrst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through their two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_ahb.u_alive_sync.stage1"]
+modes  = ["shift"]
+reason = "test mode hands the raw core reset to the fabric's core-alive synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.state[1]"]
+reason = "request level of the register handshake, a bit of the slave's state register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+reason = "acknowledge level of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync.stage2"]
+reason = "synchronized core reset, sampled by the fabric as its core-alive flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.write_q", "u_ahb.word_q", "u_ahb.wdata_q"]
+reason = "request word, held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_error", "u_regs.ack_rdata"]
+reason = "response word, held while the acknowledge is high"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops and are stitched into chains in layout"
