@@ -1,0 +1,61 @@
+=====================
+Jolieta-TSORT Runs
+=====================
+
+Each run that decided something has a record beside this file. The table
+gives the stage that each run reached and its main figures at SS with 5 %
+derates. Slack figures at placement use estimated parasitics and ideal
+clocks. A dash means that the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 10 10 10 8 20
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area and cells
+   * - tile-synth-96
+     - synthesis
+     - 9 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 2,155 um2, 15,524 cells, 3,435 flops (ENTRIES 96)
+   * - tile-synth-128
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 3,186 um2, 20,332 cells, 4,557 flops
+   * - top-synth-1
+     - synthesis
+     - 5 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 34,493 um2 with tiles, 22,817 cells, 5,009 flops
+   * - tile-place-1
+     - placement
+     - +58.8
+     - 0
+     - --
+     - --
+     - --
+     - 59.6 % placed, 22,409 cells
+   * - top-place-1
+     - placement
+     - -504
+     - -89
+     - --
+     - --
+     - --
+     - 38,556 cells (about 6,000 taps and end caps)
