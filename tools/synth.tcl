@@ -67,7 +67,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 2
 
 # ----------------------------------------------------------------------------
 # Design
