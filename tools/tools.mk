@@ -30,6 +30,10 @@ PNR_VERSION     := $(shell laypnr -version 2>/dev/null)
 # ----------------------------------------------------------------------------
 SIM             := poppy sim
 SIM_VERILATE    := poppy verilate
+# Netlist runs leave out the cell models' timing checks and use four threads
+SIM_NETLIST     := -nospecify --threads 4
+# Options that record a run's activity as SAIF, filled in by the power check
+SIM_ACTIVITY    := --activity {saif} --activity-scope {scope} --activity-from {from_ps}
 SIM_VERSION     := $(shell poppy --version 2>/dev/null)
 
 # ----------------------------------------------------------------------------
