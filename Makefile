@@ -207,6 +207,9 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench --out $(BUILD)/signoff/tsort_tile.bench
 
+# Own checks of the targets that sign-off does not judge
+include signoff/checks.mk
+
 # ============================================================================
 # Continuous integration and sign-off
 # ============================================================================

@@ -1,0 +1,172 @@
+=========================================
+Jolieta-TSORT Own Sign-off Checks
+=========================================
+
+The sign-off command judges function, timing, layout and the locked limits.
+Six short scripts of the project judge the targets that it does not
+measure: the share of gated flops, the SLVT share, unknown control outputs
+after reset, the scan chains, the idle and partial-load power, and timing
+across the hierarchy. Each reads the netlists, DEF files or databases of the
+flow, prints every figure on a line of its own as ``FIGURE name value`` and
+ends with a ``PASS`` or ``FAIL`` line.
+
+A script exits with 0 when its target holds and with 1 on a violation. It
+exits with 2 when it cannot run, for example on a missing file, a netlist
+line that it cannot read, a simulation that does not finish or a report
+without the expected rows. A check that cannot run never passes.
+
+1. Checks and limits
+====================
+
+The checks, their figures and their limits are listed below. The limits are
+set once, in ``signoff/checks.mk``.
+
+===========  ===================================  ====================================  ==========
+Check        Measures                             Figure                                Limit
+===========  ===================================  ====================================  ==========
+gating       flops clocked through a clock gate   ``LEVEL_gated_flops_pct``             >= 90 %
+vt           SLVT cells among standard cells      ``LEVEL_slvt_pct``                    <= 25 %
+reset-x      control outputs unknown after reset  ``LEVEL_reset_x_unknown_cycles``      0
+scan         chains that shift a pattern through  ``LEVEL_scan_chains_passed``          all chains
+             longest chain                        ``LEVEL_scan_longest_chain``          <= 1,024
+power        idle over full-load power            ``power_idle_pct``                    <= 15 %
+             partial over full-load power         ``power_partial_pct``                 <= 40 %
+             memory enables active at idle        ``power_idle_memory_enables_active``  0
+flat-timing  worst setup slack at SS              ``flat_worst_setup_ps``               >= 0
+             worst hold slack at SS and FF        ``flat_worst_hold_ps``                >= 0
+===========  ===================================  ====================================  ==========
+
+Gating, SLVT share, reset and scan are judged for each level on its own
+netlist. Power and flat timing take both levels together, with the tile's
+netlist used for all eight copies.
+
+2. Running the checks
+=====================
+
+``make -k own-checks`` runs all six, and ``make check-NAME`` runs one
+(``check-gating``, ``check-vt``, ``check-reset-x``, ``check-scan``,
+``check-power``, ``check-flat-timing``). The per-level checks also have a
+target for each level, such as ``check-scan-tsort_tile``. Logs and work files
+are kept under ``build/checks``.
+
+Each check reads the stage given by the variable below. A layout stage uses
+the netlist that ``scripts/write_netlist.tcl`` writes from its database.
+
+=====================  =========  ==========================================================
+Variable               Default    Meaning
+=====================  =========  ==========================================================
+``GATING_STAGE``       synth      netlist stage of the gating check
+``VT_STAGE``           synth      ``synth`` reads the netlist, a layout stage its DEF
+``RESET_X_STAGE``      synth      netlist stage of the reset simulation
+``SCAN_STAGE``         place      first stage with stitched chains
+``POWER_STAGE``        synth      netlist stage of the power runs
+``POWER_SPEF_TOP``     (none)     extracted parasitics of the top, with ``POWER_SPEF_TILE``
+``FLAT_STAGE``         final      ``final``, or a layout stage whose parasitics are estimated
+=====================  =========  ==========================================================
+
+3. Methods
+==========
+
+3.1 Clock gating
+----------------
+
+Every flop of the level is traced from its clock pin back through buffers
+and inverters. It counts as gated when the trace ends at the output of an
+integrated clock gate, and as ungated when it ends at a port, a logic gate or
+a macro. The cell classes come from the Liberty files, so clock trees and
+repair buffers are followed at every stage. The ungated flops are listed by
+the source of their clock. Synchronizer flops count as ungated.
+
+3.2 SLVT share
+--------------
+
+Standard cells are the instances of Liberty cells. Macros, the tile inside
+the top, and physical cells (taps, fill and decap, which have no signal pin
+in the LEF) are left out. The flavour is taken from the suffix of the cell
+name.
+
+3.3 Reset with unknown state
+----------------------------
+
+The simulator runs the level's netlist in four states with the kit's cell
+models and the memory model, starting from unknown. The harness of each
+level (``tests/reset_x``) holds every data input unknown and every request
+input low, applies reset for longer than the Interface Specification's
+minimum (section 9.4) and checks the control outputs at every falling edge
+of ``clk``. These are ``head_valid``, ``out_valid``, ``count`` and
+``tile_active`` of the tile, and ``enq_ready``, ``deq_valid``,
+``ahb_hreadyout`` and ``ahb_hresp`` of the top. The checks start 4 cycles
+into reset at the tile and 24 cycles into reset at the top, which allows for
+the reset synchronizers and the registered fan-out, and go on for 64 cycles
+after release. ``out_pushed`` qualifies ``out_data`` and is treated as data.
+
+3.4 Scan shift
+--------------
+
+Each chain is first traced from its scan output back to a scan input, through
+scan flops (entered at ``SI``), buffers, inverters and the chains of the
+tile copies, whose own netlist is traced the same way. Every scan flop must
+lie on exactly one chain. The simulator then shifts an independent random
+pattern into every chain at once, with ``scan_en`` and ``test_mode`` high and
+both clocks at the 10 ns shift period. The pattern must leave each chain
+after exactly its traced length, inverted when the chain passes an odd
+number of inverting outputs (``QN``). The copies of the cell models give
+every flop output 10 ps of delay, so that a zero-delay clock tree cannot race
+the data. Chain 64 of the top holds the ``hclk`` flops and is shifted like
+the others.
+
+3.5 Power
+---------
+
+The bench's workload, idle and partial runs are simulated on the netlists of
+both levels. The first simulation of each run must end with ``BENCH PASS``
+and gives the power window that the bench prints. A second simulation records
+the switching activity (SAIF) over that window alone. The simulator's file
+names nets, so the script writes the activity of every cell pin from the
+netlists before the power analysis reads it. Power is reported at the typical
+corner with the functional SDC, and standard-cell power is the total less
+that of the eight memories. In the idle window every read and write enable
+of every memory must stay low, with no toggle and no unknown value.
+
+Without extracted parasitics the analysis counts pin loads only, so the
+figures are estimates. The memory's Liberty view is typical only and has
+leakage alone, which is one more reason to keep its power apart.
+
+3.6 Flat timing
+---------------
+
+The top is linked with the tile's netlist in each copy, the top's SPEF is
+read, and the tile's SPEF is read once for each copy at its own path. Each
+corner and mode is timed in a session of its own: SS and FF, each in
+``func`` and ``shift``, with the mode's SDC of the top and propagated clocks
+behind a built tree. Setup must close at SS and hold at both corners. Before
+routing, ``FLAT_STAGE`` names a layout stage, and a netlist and SPEF of
+parasitics estimated from the placement are first written from each level's
+database. The count of drivers without parasitics is printed for each
+session.
+
+4. Bad inputs
+=============
+
+Every check has been seen to fail on a bad input. ``make -k own-checks-bad``
+repeats this, and passes only when each check reports the expected exit
+status. The inputs lie in ``tests/cases``.
+
+=========================  ==========================================  ==========================  ======
+Target                     Bad input                                   Expected result             Exit
+=========================  ==========================================  ==========================  ======
+``check-gating-bad``       one flop of four behind a clock gate        25 % gated                  1
+``check-vt-bad``           two SLVT cells of four                      50 % SLVT                   1
+``check-netlist-bad``      a behavioural line in a netlist             refused as unreadable       2
+``check-reset-x-bad``      tile netlist whose activity flop has no     ``tile_active`` unknown     1
+                           reset
+``check-scan-bad``         one good chain, one behind a gate whose     chain 1 never arrives,      1
+                           test enable is tied low, one cut            chain 2 broken
+``check-power-bad``        the tile netlist with its tile and entry    idle and partial over       1
+                           clock gates held open (a sed script)        their limits
+``check-flat-timing-bad``  two copies of a block with a long path      setup missed at SS          1
+=========================  ==========================================  ==========================  ======
+
+The memory enable test of the power check has no bad input of its own. A
+netlist that enables a memory at idle also fails the bench's own idle check,
+which makes the power check stop before it reads the activity.

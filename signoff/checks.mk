@@ -1,0 +1,204 @@
+# ============================================================================
+# checks.mk : own checks of the targets that sign-off does not judge
+# ============================================================================
+# Every check prints its figures as FIGURE lines and keeps its log and work
+# files under build/checks. make -k own-checks runs them all, so that one
+# failure does not hide the others.
+
+CHECKS          := $(BUILD)/checks
+CHECK_LEVELS    := tsort_tile tsort
+CELL_MODELS     := $(KIT_DIR)/verilog/stdcell
+MEMORY_MODELS   := tb/models/tsort_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
+MACROS          := tsort_tile fakeregfile_128x64
+
+# Netlist of a level at a stage: synth, or a layout stage with its .v rule
+level_netlist   = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(2).v)
+
+# A level's blocks, each with the netlist of the same stage
+level_blocks    = $(if $(filter tsort,$(1)),$(call level_netlist,tsort_tile,$(2)))
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+GATED_MIN_PCT      := 90
+SLVT_MAX_PCT       := 25
+CHAIN_MAX_FLOPS    := 1024
+IDLE_MAX_PCT       := 15
+PARTIAL_MAX_PCT    := 40
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-flat-timing
+own-checks: check-gating check-vt check-reset-x check-scan check-power check-flat-timing
+
+# ----------------------------------------------------------------------------
+# Clock gating and threshold voltage
+# ----------------------------------------------------------------------------
+GATING_STAGE ?= synth
+VT_STAGE     ?= synth
+
+GATING_TARGETS := $(addprefix check-gating-,$(CHECK_LEVELS))
+VT_TARGETS     := $(addprefix check-vt-,$(CHECK_LEVELS))
+.PHONY: $(GATING_TARGETS) $(VT_TARGETS)
+check-gating: $(GATING_TARGETS)
+check-vt: $(VT_TARGETS)
+
+$(GATING_TARGETS): check-gating-%: $$(call level_netlist,$$*,$$(GATING_STAGE))
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_gating.py --netlist $< --top $* --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
+	  --level $* --min-pct $(GATED_MIN_PCT) | tee $(CHECKS)/gating_$*.log
+
+# A layout stage is counted from its DEF, which also lists the physical cells
+vt_input = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(VT_STAGE).def)
+
+$(VT_TARGETS): check-vt-%: $$(call vt_input,$$*)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $*,--def $<) \
+	  --liberty $(KIT_LIBS_TYP) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
+	  --level $* --max-pct $(SLVT_MAX_PCT) | tee $(CHECKS)/vt_$*.log
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+RESET_X_STAGE ?= synth
+
+RESET_X_TARGETS := $(addprefix check-reset-x-,$(CHECK_LEVELS))
+.PHONY: $(RESET_X_TARGETS)
+check-reset-x: $(RESET_X_TARGETS)
+
+$(RESET_X_TARGETS): check-reset-x-%: $$(call level_netlist,$$*,$$(RESET_X_STAGE)) \
+                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$*_reset_tb.sv
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_reset_x.py --sim "$(SIM) $(SIM_NETLIST)" --level $* \
+	  --netlist $(filter %.v,$^) --models $(MEMORY_MODELS) \
+	  --harness tests/reset_x/$*_reset_tb.sv --harness-top $*_reset_tb \
+	  --cell-models $(CELL_MODELS) --work $(CHECKS)/reset_x_$* | tee $(CHECKS)/reset_x_$*.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Chains are stitched after global placement
+SCAN_STAGE ?= place
+
+SCAN_TARGETS := $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: $(SCAN_TARGETS)
+check-scan: $(SCAN_TARGETS)
+
+$(SCAN_TARGETS): check-scan-%: $$(call level_netlist,$$*,$$(SCAN_STAGE)) $$(call level_blocks,$$*,$$(SCAN_STAGE))
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $* \
+	  $(if $(word 2,$^),--block tsort_tile=$(word 2,$^)) \
+	  --macro $(addprefix fakeregfile_128x64=,$(MEMORY_MODELS)) --liberty $(KIT_LIBS_TYP) \
+	  --cell-models $(CELL_MODELS) --clock $($*_CLOCKS) --hold scan_en=1 test_mode=1 \
+	  --max-length $(CHAIN_MAX_FLOPS) --work $(CHECKS)/scan_$* | tee $(CHECKS)/scan_$*.log
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Until the final netlists exist the synthesized ones stand in, with no
+# wires, so the figures are estimates. POWER_SPEF_TOP and POWER_SPEF_TILE
+# add the extracted parasitics of the matching final netlists.
+POWER_STAGE     ?= synth
+POWER_SPEF_TOP  ?=
+POWER_SPEF_TILE ?=
+POWER_BENCH     := rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv
+
+power_options = --sim "$(SIM) $(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" --pnr "$(PNR)" \
+  --top tsort --models $(MEMORY_MODELS) --bench $(POWER_BENCH) --bench-top tsort_tb \
+  --window tests/power/power_window.sv --dut tsort_tb/dut --cell-models $(CELL_MODELS) \
+  --liberty $(KIT_LIBS_TYP) $(KIT_SRAM_LIB) --sdc $(tsort_SDC) \
+  --full +test=workload --idle +test=idle --partial +test=partial \
+  --idle-max-pct $(IDLE_MAX_PCT) --partial-max-pct $(PARTIAL_MAX_PCT) \
+  --memory fakeregfile_128x64 --memory-enables ren_in wen_in
+
+check-power: $(call level_netlist,tsort,$(POWER_STAGE)) $(call level_netlist,tsort_tile,$(POWER_STAGE))
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_power.py $(power_options) --netlist $< --block $(word 2,$^) \
+	  $(if $(POWER_SPEF_TOP),--spef-top $(POWER_SPEF_TOP) --spef-block $(POWER_SPEF_TILE) --block-master tsort_tile) \
+	  --work $(CHECKS)/power | tee $(CHECKS)/power.log
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The final netlists with sign-off's extracted parasitics, or the database of
+# an earlier stage of both levels with parasitics estimated from it
+FLAT_STAGE      ?= final
+FLAT_SPEF_SLOW  ?= $(BUILD)/signoff/tsort/parasitics/SS.spef $(BUILD)/signoff/tsort_tile/parasitics/SS.spef
+FLAT_SPEF_FAST  ?= $(BUILD)/signoff/tsort/parasitics/FF.spef $(BUILD)/signoff/tsort_tile/parasitics/FF.spef
+
+flat_inputs = $(if $(filter final,$(FLAT_STAGE)), \
+  --top-netlist $(BUILD)/tsort/layout/final.v --block-netlist $(BUILD)/tsort_tile/layout/final.v \
+  --top-spef $(word 1,$(FLAT_SPEF_SLOW)) $(word 1,$(FLAT_SPEF_FAST)) \
+  --block-spef $(word 2,$(FLAT_SPEF_SLOW)) $(word 2,$(FLAT_SPEF_FAST)) --propagated, \
+  --top-db $(BUILD)/tsort/layout/$(FLAT_STAGE).odb --block-db $(BUILD)/tsort_tile/layout/$(FLAT_STAGE).odb \
+  --rc-tcl $(KIT_RC_TCL) $(if $(filter floorplan power place,$(FLAT_STAGE)),,--propagated))
+
+check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),,$(BUILD)/tsort/layout/$(FLAT_STAGE).odb \
+                   $(BUILD)/tsort_tile/layout/$(FLAT_STAGE).odb)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_flat_timing.py --pnr "$(PNR)" --top tsort --block tsort_tile $(flat_inputs) \
+	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) --macro-libs $(KIT_SRAM_LIB) \
+	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.log
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each target runs a check on its bad input from tests/cases and passes only
+# when the check reports a violation (exit 1), or, for the unreadable
+# netlist, refuses to run (exit 2).
+BAD := $(CHECKS)/bad
+
+# $(1) name, $(2) expected exit status, $(3) command
+define expect_exit
+	@mkdir -p $(BAD)
+	@set +e; $(3) > $(BAD)/$(1).log 2>&1; status=$$?; set -e; \
+	  grep -E '^(FIGURE|FAIL|PASS|CHECK ERROR)' $(BAD)/$(1).log | tail -n 12; \
+	  if [ $$status -eq $(2) ]; then echo "$(1): exit $$status, as expected"; \
+	  else echo "$(1): expected exit $(2), got $$status; see $(BAD)/$(1).log"; exit 1; fi
+endef
+
+.PHONY: own-checks-bad check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
+        check-power-bad check-flat-timing-bad
+own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
+                check-power-bad check-flat-timing-bad
+
+check-gating-bad:
+	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
+	  --top gating_case --liberty $(KIT_LIBS_TYP) --min-pct $(GATED_MIN_PCT))
+
+check-vt-bad:
+	$(call expect_exit,vt,1,python3 scripts/check_vt.py --netlist tests/cases/vt_slvt_heavy.v --top vt_case \
+	  --liberty $(KIT_LIBS_TYP) --max-pct $(SLVT_MAX_PCT))
+
+check-netlist-bad:
+	$(call expect_exit,netlist,2,python3 scripts/check_vt.py --netlist tests/cases/netlist_unreadable.v \
+	  --top vt_case --liberty $(KIT_LIBS_TYP) --max-pct $(SLVT_MAX_PCT))
+
+check-reset-x-bad:
+	$(call expect_exit,reset_x,1,python3 scripts/check_reset_x.py --sim "$(SIM) $(SIM_NETLIST)" \
+	  --level tsort_tile --netlist tests/cases/reset_x_tile_lost_reset.v \
+	  --harness tests/reset_x/tsort_tile_reset_tb.sv --harness-top tsort_tile_reset_tb \
+	  --cell-models $(CELL_MODELS) --work $(BAD)/reset_x)
+
+check-scan-bad:
+	$(call expect_exit,scan,1,python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level scan_case \
+	  --netlist tests/cases/scan_broken_chains.v --top scan_case --liberty $(KIT_LIBS_TYP) \
+	  --cell-models $(CELL_MODELS) --clock clk --hold scan_en=1 test_mode=1 \
+	  --max-length $(CHAIN_MAX_FLOPS) --work $(BAD)/scan)
+
+# The synthesized tile with its tile and entry clock gates held open
+check-power-bad: $(BUILD)/tsort/synth/netlist.v $(BUILD)/tsort_tile/synth/netlist.v
+	@mkdir -p $(BAD)
+	sed -f tests/cases/power_entry_gates_open.sed $(word 2,$^) > $(BAD)/tsort_tile_gates_open.v
+	$(call expect_exit,power,1,python3 scripts/check_power.py $(power_options) --netlist $< \
+	  --block $(BAD)/tsort_tile_gates_open.v --work $(BAD)/power)
+
+check-flat-timing-bad:
+	$(call expect_exit,flat_timing,1,python3 scripts/check_flat_timing.py --pnr "$(PNR)" \
+	  --top case_top --block case_block \
+	  --top-netlist tests/cases/flat_timing/case_top.v --block-netlist tests/cases/flat_timing/case_block.v \
+	  --top-spef tests/cases/flat_timing/case_top.spef tests/cases/flat_timing/case_top.spef \
+	  --block-spef tests/cases/flat_timing/case_block.spef tests/cases/flat_timing/case_block.spef \
+	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) \
+	  --mode func=tests/cases/flat_timing/case.sdc --work $(BAD)/flat_timing)

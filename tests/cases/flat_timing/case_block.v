@@ -1,0 +1,63 @@
+// ============================================================================
+// case_block.v : block with a long path between two flops
+// ============================================================================
+module case_block(clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n0;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  wire n9;
+  wire n10;
+  wire n11;
+  wire n12;
+  wire n13;
+  wire n14;
+  wire n15;
+  wire n16;
+  wire n17;
+  wire n18;
+  wire n19;
+  wire n20;
+  wire n21;
+  wire n22;
+  wire n23;
+  wire n24;
+  wire q_n;
+  wire first_n;
+
+  DFFHQNx1_ASAP7_75t_R first (.CLK(clk), .D(d), .QN(n0));
+  INVx1_ASAP7_75t_R inverter0 (.A(n0), .Y(n1));
+  INVx1_ASAP7_75t_R inverter1 (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_R inverter2 (.A(n2), .Y(n3));
+  INVx1_ASAP7_75t_R inverter3 (.A(n3), .Y(n4));
+  INVx1_ASAP7_75t_R inverter4 (.A(n4), .Y(n5));
+  INVx1_ASAP7_75t_R inverter5 (.A(n5), .Y(n6));
+  INVx1_ASAP7_75t_R inverter6 (.A(n6), .Y(n7));
+  INVx1_ASAP7_75t_R inverter7 (.A(n7), .Y(n8));
+  INVx1_ASAP7_75t_R inverter8 (.A(n8), .Y(n9));
+  INVx1_ASAP7_75t_R inverter9 (.A(n9), .Y(n10));
+  INVx1_ASAP7_75t_R inverter10 (.A(n10), .Y(n11));
+  INVx1_ASAP7_75t_R inverter11 (.A(n11), .Y(n12));
+  INVx1_ASAP7_75t_R inverter12 (.A(n12), .Y(n13));
+  INVx1_ASAP7_75t_R inverter13 (.A(n13), .Y(n14));
+  INVx1_ASAP7_75t_R inverter14 (.A(n14), .Y(n15));
+  INVx1_ASAP7_75t_R inverter15 (.A(n15), .Y(n16));
+  INVx1_ASAP7_75t_R inverter16 (.A(n16), .Y(n17));
+  INVx1_ASAP7_75t_R inverter17 (.A(n17), .Y(n18));
+  INVx1_ASAP7_75t_R inverter18 (.A(n18), .Y(n19));
+  INVx1_ASAP7_75t_R inverter19 (.A(n19), .Y(n20));
+  INVx1_ASAP7_75t_R inverter20 (.A(n20), .Y(n21));
+  INVx1_ASAP7_75t_R inverter21 (.A(n21), .Y(n22));
+  INVx1_ASAP7_75t_R inverter22 (.A(n22), .Y(n23));
+  INVx1_ASAP7_75t_R inverter23 (.A(n23), .Y(n24));
+  DFFHQNx1_ASAP7_75t_R last (.CLK(clk), .D(n24), .QN(q_n));
+  INVx1_ASAP7_75t_R output_inverter (.A(q_n), .Y(q));
+endmodule
