@@ -24,6 +24,8 @@ SYNTH_VERSION   := $(shell gatesyn --version 2>/dev/null)
 # $(PNR) -log LOG SCRIPT, with the stage's settings in the environment
 PNR             := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION     := $(shell laypnr -version 2>/dev/null)
+# Options of the router's own commands, read by flow/common.tcl
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
