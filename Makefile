@@ -37,7 +37,7 @@ tsort_BLACKBOX       := tsort_tile
 # Tile views for the top, one timing view a corner
 TILE_VIEWS           := $(BUILD)/tsort_tile/views
 TILE_VIEW_CORNERS    := slow typ fast
-TILE_VIEW_STAGE      ?= place
+TILE_VIEW_STAGE      ?= final
 TILE_LEF             := $(TILE_VIEWS)/tsort_tile.lef
 tile_lib              = $(TILE_VIEWS)/tsort_tile_$(1).lib
 tsort_VIEWS          := $(call tile_lib,slow) $(TILE_LEF)
@@ -114,11 +114,20 @@ endef
 chain = $(if $(3),$(eval $(call layout_stage,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(firstword $(3)),$(wordlist 2,99,$(3))))
 $(foreach level,$(LEVELS),$(call chain,$(level),,$($(level)_STAGES)))
 
-.PHONY: tile-floorplan tile-place top-floorplan top-place
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final top-floorplan top-place
 tile-floorplan: $(BUILD)/tsort_tile/layout/floorplan.odb
 tile-place: $(BUILD)/tsort_tile/layout/place.odb
+tile-cts: $(BUILD)/tsort_tile/layout/cts.odb
+tile-route: $(BUILD)/tsort_tile/layout/route.odb
+tile-final: $(BUILD)/tsort_tile/layout/final.odb $(BUILD)/tsort_tile/layout/final.gds
 top-floorplan: $(BUILD)/tsort/layout/floorplan.odb
 top-place: $(BUILD)/tsort/layout/place.odb
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(BUILD)/tsort/layout/cts.odb
+top-grt: $(BUILD)/tsort/layout/grt.odb
+top-route: $(BUILD)/tsort/layout/route.odb
+top-final: $(BUILD)/tsort/layout/final.odb $(BUILD)/tsort/layout/final.gds
 
 # ----------------------------------------------------------------------------
 # Tile views for the top
@@ -191,6 +200,49 @@ check-stage-fault: $(BUILD)/tsort_tile/layout/place.odb
 	! $(STAGE_CHECK_ENV) SDC=tests/cases/bad_tile_constraints.sdc IN_DB=$< \
 	  $(PNR) -log $(BUILD)/tsort_tile/reports/check_bad_sdc.log scripts/check_stage.tcl
 
+# ----------------------------------------------------------------------------
+# Tile GDS and picture
+# ----------------------------------------------------------------------------
+# The routed DEF with the kit's cell layouts, kept as instances
+KIT_LAYER_MAP  := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_CELL_GDS   := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_PICTURE   := doc/images/tsort_tile.png
+
+# The final stage writes its DEF beside the database
+$(BUILD)/tsort_tile/layout/final.def: $(BUILD)/tsort_tile/layout/final.odb ;
+
+$(BUILD)/tsort_tile/layout/final.gds: $(BUILD)/tsort_tile/layout/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --technology $(KIT_LAYER_MAP) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --cells $(KIT_CELL_GDS) --top tsort_tile --out $@
+
+# The picture leaves the supply grid out and goes into the documents
+.PHONY: tile-picture
+tile-picture: $(BUILD)/tsort_tile/layout/final.def scripts/layout_picture.tcl
+	@mkdir -p $(dir $(TILE_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=480 PICTURE_PNG=$(TILE_PICTURE) \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Top GDS and picture
+# ----------------------------------------------------------------------------
+# The tiles come in with their own GDS. The kit has no layout of the bin
+# memory, so its LEF stands in for it.
+TOP_PICTURE    := doc/images/tsort.png
+TILE_GDS       := $(BUILD)/tsort_tile/layout/final.gds
+
+$(BUILD)/tsort/layout/final.def: $(BUILD)/tsort/layout/final.odb ;
+
+$(BUILD)/tsort/layout/final.gds: $(BUILD)/tsort/layout/final.def $(TILE_GDS) scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --technology $(KIT_LAYER_MAP) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) \
+	  --cells $(KIT_CELL_GDS) $(TILE_GDS) --allow-empty fakeregfile_128x64 --top tsort --out $@
+
+.PHONY: top-picture
+top-picture: $(BUILD)/tsort/layout/final.def scripts/layout_picture.tcl
+	@mkdir -p $(dir $(TOP_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=960 PICTURE_PNG=$(TOP_PICTURE) \
+	EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
 # Floorplan and scan targets of the placed tile
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
@@ -224,9 +276,9 @@ ci:
 # Every level from a clean build, then the whole sign-off of each; outside CI
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
-signoff-tile: $(BUILD)/tsort_tile/layout/final.def
+signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) signoff/tsort_tile.toml --out $(BUILD)/signoff/tsort_tile
-signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def
+signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
 	$(SIGNOFF) signoff/tsort.toml --out $(BUILD)/signoff/tsort
 
 $(BUILD)/%/layout/final.def:

@@ -5,13 +5,23 @@
 # ----------------------------------------------------------------------------
 # Kit and design
 # ----------------------------------------------------------------------------
-proc read_kit_libraries {corner} {
-  foreach file $::env(KIT_LIBS_[string toupper $corner]) {
-    read_liberty $file
+# One corner is read plainly. Several are defined first and each library is
+# read into its own corner.
+proc read_kit_libraries {corners} {
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {[info exists ::env(EXTRA_LIBS_[string toupper $corner])]} {
-    foreach file $::env(EXTRA_LIBS_[string toupper $corner]) {
-      read_liberty $file
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    set files $::env(KIT_LIBS_[string toupper $corner])
+    if {[info exists ::env(EXTRA_LIBS_[string toupper $corner])]} {
+      lappend files {*}$::env(EXTRA_LIBS_[string toupper $corner])
+    }
+    foreach file $files {
+      read_liberty {*}$options $file
     }
   }
 }
@@ -28,9 +38,11 @@ proc read_kit_views {} {
   }
 }
 
-# A stage starts from the netlist or from the previous stage's database
-proc open_stage {corner} {
-  read_kit_libraries $corner
+# A stage starts from the netlist or from the previous stage's database.
+# Once a stage has set ::clock_tree_built, the SDC counts port budgets from
+# the tree's mean arrival and every clock is propagated.
+proc open_stage {corners} {
+  read_kit_libraries $corners
   if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     read_db $::env(IN_DB)
   } else {
@@ -38,10 +50,26 @@ proc open_stage {corner} {
     read_verilog $::env(NETLIST)
     link_design $::env(LEVEL)
   }
-  read_sdc $::env(SDC)
   source $::env(KIT_RC_TCL)
+  read_stage_sdc
   set_dont_use $::env(KIT_DONT_USE)
   file mkdir $::env(REPORT_DIR)
+}
+
+proc read_stage_sdc {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The layout leaves the test ports free, so that shift paths are timed and
+# repaired beside the functional ones and the scan enable gets a buffer tree.
+# Sign-off holds them in each mode by case analysis.
+proc free_test_ports {ports} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
 }
 
 proc close_stage {} {
@@ -186,6 +214,11 @@ proc adopt_region_cells {} {
 # placer adds while cells are still spread out are kept only below the given
 # overflow (0 keeps none).
 proc place_level {min_layer max_layer clock_min_layer density derate keep_resize} {
+  place_global $min_layer $max_layer $clock_min_layer $density $derate $keep_resize
+  place_legalize
+}
+
+proc place_global {min_layer max_layer clock_min_layer density derate keep_resize} {
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
   set_timing_derate -early [expr {1.0 - $derate}]
   set_timing_derate -late  [expr {1.0 + $derate}]
@@ -193,7 +226,9 @@ proc place_level {min_layer max_layer clock_min_layer density derate keep_resize
   global_placement -timing_driven -density $density \
     -keep_resize_below_overflow $keep_resize
   adopt_region_cells
+}
 
+proc place_legalize {} {
   estimate_parasitics -placement
   repair_design
   adopt_region_cells
@@ -205,27 +240,131 @@ proc place_level {min_layer max_layer clock_min_layer density derate keep_resize
     > [file join $::env(REPORT_DIR) place_setup.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $::env(REPORT_DIR) place_electrical.rpt]
+  write_figures place.txt [layout_figures]
+}
 
+# Slack, cell count, area and utilization of the current layout
+proc layout_figures {} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
   set cells {}
   set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
       lappend macros $inst
-    } else {
+    } elseif {![$master isFiller]} {
       lappend cells $inst
     }
   }
   set cell_area  [cell_area_um2 $cells]
   set macro_area [cell_area_um2 $macros]
 
-  write_figures place.txt [list \
+  return [list \
     wns_ps             [format %.1f [sta::worst_slack -max]] \
     tns_ps             [format %.1f [sta::total_negative_slack -max]] \
     standard_cells     [llength $cells] \
     cell_area_um2      [format %.2f $cell_area] \
     macro_area_um2     [format %.2f $macro_area] \
     utilization_pct    [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing reports
+# ----------------------------------------------------------------------------
+# Worst setup and hold slack and the failing totals, a pair of rows a corner
+proc corner_figures {corners} {
+  set figures {}
+  foreach corner $corners {
+    lappend figures \
+      setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]] \
+      hold_wns_${corner}_ps  [format %.1f [sta::worst_slack -min -corner $corner]]
+  }
+  lappend figures \
+    setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
+    hold_tns_ps  [format %.1f [sta::total_negative_slack -min]]
+  return $figures
+}
+
+# Paths, skew and limits of a stage, one file each, named after the stage
+proc write_timing_reports {stage corners} {
+  set folder $::env(REPORT_DIR)
+  foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+      > [file join $folder ${stage}_setup_$corner.rpt]
+    report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+      > [file join $folder ${stage}_hold_$corner.rpt]
+  }
+  report_clock_skew > [file join $folder ${stage}_skew.rpt]
+  report_clock_skew -hold >> [file join $folder ${stage}_skew.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $folder ${stage}_electrical.rpt]
+}
+
+# Markers that the router left, from its report
+proc router_markers {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set channel [open $report_file r]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Extracted parasitics for the timer, read into every corner. The extractor
+# hands its result to the timer only through SPEF.
+proc annotate_extracted {corners rules spef_file} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef_file
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $spef_file
+    } else {
+      read_spef $spef_file
+    }
+  }
+}
+
+# Whether the layout holds a clock tree: the tree puts a buffer on the net
+# of each clock port
+proc db_has_clock_tree {} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc db_is_routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Router-specific options
+# ----------------------------------------------------------------------------
+# Options that only one router's commands take come from a hook file of the
+# tool integration (PNR_HOOKS). Without it the scripts run without them.
+proc router_options {name args} {
+  if {[llength [info commands ::hook_$name]] == 0} {
+    return {}
+  }
+  return [::hook_$name {*}$args]
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
 }

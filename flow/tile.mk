@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Stages in order, each a script of the same name
-TILE_STAGES := floorplan power place
+TILE_STAGES := floorplan power place cts grt route final
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -21,8 +21,9 @@ export TILE_TAP_DISTANCE      ?= 25
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-export TILE_M5_STRAP_WIDTH    ?= 0.12
-export TILE_M5_STRAP_PITCH    ?= 5.4
+# The M5 straps alone feed the reserved band, which has no M6 of the tile
+export TILE_M5_STRAP_WIDTH    ?= 0.408
+export TILE_M5_STRAP_PITCH    ?= 2.7
 export TILE_M6_STRAP_WIDTH    ?= 0.288
 export TILE_M6_STRAP_PITCH    ?= 5.4
 
@@ -35,3 +36,34 @@ export TILE_CLOCK_MIN_LAYER   ?= M4
 export TILE_PLACE_DENSITY     ?= 0.62
 export TILE_PLACE_KEEP_RESIZE ?= 1
 export TILE_DERATE            ?= 0.05
+export TILE_SCAN_CHAINS       ?= 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export TILE_CLOCK_RC_LAYER       ?= M5
+export TILE_CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_L
+export TILE_CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TILE_CTS_CLUSTER_SIZE     ?= 24
+export TILE_CTS_CLUSTER_DIAMETER ?= 20
+export TILE_CTS_MAX_SKEW         ?= 30
+export TILE_SETUP_MARGIN         ?= 20
+export TILE_HOLD_MARGIN          ?= 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export TILE_ROUTE_SETUP_MARGIN   ?= 10
+export TILE_ROUTE_THREADS        ?= 8
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold voltage takes fill of its own flavour beside it
+fill_masters := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export TILE_FILL_CELLS           ?= $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(fill_masters)))
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+export TILE_RC_RULES             ?= $(KIT_DIR)/rcx_patterns.rules

@@ -59,3 +59,27 @@ clocks. A dash means that the run did not reach that figure.
      - --
      - --
      - 38,556 cells (about 6,000 taps and end caps)
+   * - tile-place-2
+     - placement
+     - +54.4
+     - 0
+     - --
+     - --
+     - --
+     - 60.1 % placed, 22,798 cells; eight chains of 569 to 570 flops, port buffers
+   * - tile-route-1
+     - sign-off
+     - +79.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 3,794 um2, 23,103 cells with taps, 61.9 %; IR drop 2.28 % (FAIL)
+   * - tile-route-2
+     - sign-off
+     - +77.8
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 3,794 um2, 23,089 cells with taps, 61.9 %; IR drop 0.26 %; SIGNOFF PASS

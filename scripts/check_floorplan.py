@@ -9,6 +9,7 @@ import re
 import sys
 
 CHAIN_LIMIT = 1024
+CHAIN_SPREAD = 1
 CHANNEL_LIMIT_UM = 10.0
 TOLERANCE_PCT = 1.0
 ASPECT_TOLERANCE = 0.02
@@ -16,6 +17,7 @@ ASPECT_TOLERANCE = 0.02
 FLOP_MASTERS = re.compile(r"^(DFF|SDF)")
 PLAIN_FLOPS = re.compile(r"^(DFFHQN|DFFHQx|DFFLQ)")
 SCAN_FLOPS = re.compile(r"^SDF")
+BUFFERS = re.compile(r"^(BUF|INV|HB)")
 SYNCHRONIZER = re.compile(r"sync[./\\]")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
 
@@ -369,7 +371,7 @@ def lane_centre(design, group):
     return sum(xs) / len(xs) if xs else None
 
 
-def check_scan(report, design, macros, tile_chains):
+def check_scan(report, design, macros, tile_chains, balance=None):
     components = design["components"]
     plain = [name for name, entry in components.items()
              if PLAIN_FLOPS.match(entry["master"])]
@@ -381,7 +383,7 @@ def check_scan(report, design, macros, tile_chains):
     report.check("scan flops", bool(scan) and not left,
                  f"{len(scan)} scan flops, {len(left)} flops not swapped {left[:3]}")
 
-    chains, stitched = trace_chains(design, macros, tile_chains)
+    chains, stitched, linked = trace_chains(design, macros, tile_chains)
     if not stitched:
         report.check("scan chains", True, "chains not stitched yet, length and clocks not judged")
         return chains
@@ -390,7 +392,37 @@ def check_scan(report, design, macros, tile_chains):
     report.check("scan chains", not long and not mixed,
                  f"{len(chains)} chains, longest {max((l for l, _ in chains.values()), default=0)}, "
                  f"{len(long)} over {CHAIN_LIMIT} {long[:2]}, {len(mixed)} mixing clocks {mixed[:2]}")
+    missing = sorted(set(scan) - linked)
+    report.check("scan coverage", not missing,
+                 f"{len(linked)} of {len(scan)} scan flops on a chain, missing {missing[:3]}")
+    if balance is not None:
+        lengths = [length for length, _ in chains.values()]
+        spread = max(lengths) - min(lengths)
+        report.check("scan balance", spread <= balance,
+                     f"chains of {min(lengths)} to {max(lengths)} flops, spread {spread}, limit {balance}")
     return chains
+
+
+def check_gate_enables(report, design, macros):
+    """Every clock gate's test enable reaches the scan enable port through buffers alone."""
+    drivers = pin_directions(design, macros)
+    net_of = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
+    gates = [name for name, entry in design["components"].items() if entry["master"].startswith("ICG")]
+    wrong = []
+    for gate in gates:
+        net = net_of.get((gate, "SE"))
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                break
+            if not BUFFERS.match(design["components"][driver[0]]["master"]):
+                driver = None
+                break
+            net = net_of.get((driver[0], "A"))
+        if driver != ("PIN", "scan_en"):
+            wrong.append(gate)
+    report.check("gate test enables", bool(gates) and not wrong,
+                 f"{len(gates)} clock gates, {len(wrong)} with SE off scan_en {wrong[:3]}")
 
 
 def pin_directions(design, macros):
@@ -411,6 +443,10 @@ def pin_directions(design, macros):
 
 
 def trace_chains(design, macros, tile_chains):
+    """Chains from each scan input: {port: (length, clocks)}, whether any is
+    stitched, and the scan flops on them. A chain steps to the one scan input
+    or tile chain that its net reaches, directly or through buffers, inverters
+    and delay cells (hold repair), lockup latches aside."""
     components = design["components"]
     net_of = {}
     loads = collections.defaultdict(list)
@@ -433,40 +469,58 @@ def trace_chains(design, macros, tile_chains):
             net = net_of.get((driver[0], source))
         return "unknown"
 
+    def next_stages(net):
+        """Scan inputs and tile chains that the net reaches through buffer cells."""
+        found = []
+        frontier = [net]
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                for inst, pin in loads.get(current, []):
+                    master = components.get(inst, {}).get("master", "")
+                    if drivers.get(current) == (inst, pin):
+                        continue
+                    if pin == "SI" and SCAN_FLOPS.match(master):
+                        found.append((inst, pin))
+                    elif master == "tsort_tile" and pin.startswith("scan_in"):
+                        found.append((inst, pin))
+                    elif BUFFERS.match(master) or master.startswith("DLL"):
+                        output = net_of.get((inst, "Q" if master.startswith("DLL") else "Y"))
+                        if output:
+                            following.append(output)
+            if not following:
+                break
+            frontier = following
+        return found
+
     chains = {}
+    linked = set()
     for port in [name for name in design["pins"] if name.startswith("scan_in")]:
         length = 0
         clocks = set()
         net = net_of.get(("PIN", port))
-        # A scan input or a tile's chain continues the chain; a buffer or
-        # lockup latch does only where it is the net's one load
         for _ in range(200000):
-            step = None
-            sinks = loads.get(net, [])
-            for inst, pin in sinks:
-                master = components.get(inst, {}).get("master", "")
-                if pin == "SI" and SCAN_FLOPS.match(master):
-                    length += 1
-                    clocks.add(clock_root(inst))
-                    step = net_of.get((inst, "QN"))
-                elif master == "tsort_tile" and pin.startswith("scan_in"):
-                    index = re.search(r"\[(\d+)\]", pin).group(1)
-                    length += tile_chains.get(int(index), 0)
-                    clocks.add("clk")
-                    step = net_of.get((inst, f"scan_out[{index}]"))
-                if step:
-                    break
-            cells = [(inst, pin) for inst, pin in sinks if inst != "PIN"]
-            if step is None and len(cells) == 1:
-                inst, pin = cells[0]
-                if re.match(r"^(BUF|INV|DLL)", components.get(inst, {}).get("master", "")):
-                    step = net_of.get((inst, "Y" if pin == "A" else "Q"))
-            if not step:
+            stages = next_stages(net)
+            if len(stages) != 1:
                 break
-            net = step
+            inst, pin = stages[0]
+            if components[inst]["master"] == "tsort_tile":
+                index = re.search(r"\[(\d+)\]", pin).group(1)
+                length += tile_chains.get(int(index), 0)
+                clocks.add("clk")
+                net = net_of.get((inst, f"scan_out[{index}]"))
+            else:
+                if inst in linked:
+                    break
+                linked.add(inst)
+                length += 1
+                clocks.add(clock_root(inst))
+                net = net_of.get((inst, "QN"))
+            if not net:
+                break
         chains[port] = (length, clocks)
     stitched = any(length > 0 for length, _ in chains.values())
-    return chains, stitched
+    return chains, stitched, linked
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -501,7 +555,8 @@ def main():
         check_band(report, design, settings, read_lef([args.abstract]) if args.abstract else None)
         check_pin_sides(report, design, [(r".*", "south")])
         check_layers(report, design, settings, "TILE")
-        check_scan(report, design, macros, {})
+        check_scan(report, design, macros, {}, balance=CHAIN_SPREAD)
+        check_gate_enables(report, design, macros)
     else:
         tile_chains = {}
         if args.tile_def:

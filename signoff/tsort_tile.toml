@@ -57,6 +57,14 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/tsort_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no synchronizer for test_mode to bypass, and keeps the port so that every tile and the top share one set of test pins"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -3,12 +3,22 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common.tcl]
 
-# One session a corner, so that a view never mixes the corners' delays
+# One session a corner, so that a view never mixes the corners' delays.
+# A routed tile is timed on extracted wires and through its clock tree, a
+# placed one on estimates with an ideal clock.
 set corner $::env(CORNER)
 
 open_stage $corner
+if {[db_has_clock_tree]} {
+  set ::clock_tree_built 1
+  read_stage_sdc
+}
 set_routing_layers -signal $::env(TILE_MIN_LAYER)-$::env(TILE_MAX_LAYER)
-estimate_parasitics -placement
+if {[db_is_routed]} {
+  annotate_extracted $corner $::env(TILE_RC_RULES) [file rootname $::env(OUT_LIB)].spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name "$::env(LEVEL)_$corner" $::env(OUT_LIB)
 

@@ -37,7 +37,9 @@ source $::env(KIT_TRACKS_TCL)
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-set scan_flops [swap_scan_flops [port_net scan_en]]
+set scan_enable [port_net scan_en]
+set scan_flops  [swap_scan_flops $scan_enable]
+set gates_moved [connect_gate_test_enables $scan_enable]
 
 # ----------------------------------------------------------------------------
 # Pins on the spine edge, in data-flow order from west to east
@@ -97,6 +99,7 @@ write_figures floorplan.txt [list \
   die_height_um       [format %.3f $die_height] \
   utilization_pct     [format %.2f [expr {100.0 * $cell_area / ($core_width * $core_height)}]] \
   scan_flops          $scan_flops \
+  gate_enables_moved  $gates_moved \
   band_bottom_um      [format %.3f $band_bottom]]
 
 close_stage

@@ -22,13 +22,17 @@ add_pdn_stripe -grid tile_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile_grid -layer M5 -width $::env(TILE_M5_STRAP_WIDTH) \
   -pitch $::env(TILE_M5_STRAP_PITCH) -offset [expr {$::env(TILE_M5_STRAP_PITCH) / 2.0}]
 
-# M6 straps stop below the reserved band, so the band keeps every track
+# M6 straps stop below the reserved band, so the band keeps every track. The
+# last pair ends just under the band, since the cells in the band draw their
+# current up the M5 straps from it.
 set band_bottom [reserved_band_bottom $::env(TILE_RESERVED_LAYER)]
 set core [$block getCoreArea]
 set m6_pitch  $::env(TILE_M6_STRAP_PITCH)
+set m6_width  $::env(TILE_M6_STRAP_WIDTH)
 set m6_offset [expr {$m6_pitch / 4.0}]
-set m6_room   [expr {[to_microns $band_bottom] - [to_microns [$core yMin]] - $m6_offset}]
-set m6_pairs  [expr {int(floor($m6_room / $m6_pitch))}]
+set m6_room   [expr {[to_microns $band_bottom] - [to_microns [$core yMin]] - $m6_offset \
+                     - $m6_pitch / 2.0 - $m6_width / 2.0}]
+set m6_pairs  [expr {int(floor($m6_room / $m6_pitch)) + 1}]
 
 add_pdn_stripe -grid tile_grid -layer M6 -width $::env(TILE_M6_STRAP_WIDTH) \
   -pitch $m6_pitch -offset $m6_offset -number_of_straps $m6_pairs
