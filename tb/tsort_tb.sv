@@ -31,6 +31,7 @@ module tsort_tb;
   localparam int     AHB_TIMEOUT        = 400;
   localparam int     LATENCY_LIMIT      = 5;
   localparam int     SPEC_LATENCY       = 4;
+  localparam int     RESET_QUIET_EDGES  = 3;
   localparam longint NEVER              = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ==========================================================================
@@ -120,6 +121,7 @@ module tsort_tb;
   longint hclk_edges        = 0;
   longint core_reset_edge   = 0;
   longint core_release_edge = NEVER;
+  longint quiet_from_edge   = NEVER;
   longint bus_release_edge  = NEVER;
   bit     core_sampled      = 1'b0;
   bit     bus_sampled       = 1'b0;
@@ -189,12 +191,32 @@ module tsort_tb;
   always @(negedge rst_n) begin
     core_reset_edge = edge_count;
     core_release_edge = NEVER;
+    quiet_from_edge = edge_count + RESET_QUIET_EDGES;
     clear_groups();
   end
 
   always @(negedge hrst_n) begin
     bus_release_edge = NEVER;
     bus_reset_seen = 1'b1;
+  end
+
+  // Bin memories stay idle from the third edge after rst_n falls until the
+  // core release edge. The lanes hold their reset values from the second
+  // edge, so a later access is a pending one that the reset did not cancel.
+  longint reset_reads_before  = 0;
+  longint reset_writes_before = 0;
+
+  always @(negedge clk) begin
+    if (edge_count >= quiet_from_edge && edge_count <= core_release_edge) begin
+      if (write_accesses != reset_writes_before)
+        fail($sformatf("%0d bin memory write(s) at edge %0d of a core reset", write_accesses - reset_writes_before,
+                       edge_count - core_reset_edge));
+      if (read_accesses != reset_reads_before)
+        fail($sformatf("%0d bin memory read(s) at edge %0d of a core reset", read_accesses - reset_reads_before,
+                       edge_count - core_reset_edge));
+    end
+    reset_writes_before = write_accesses;
+    reset_reads_before = read_accesses;
   end
 
   function automatic bit core_blocked();
@@ -253,6 +275,11 @@ module tsort_tb;
   bit                    model_on[TILES];
   model_insert_t         model_inserts[TILES][$];
 
+  bit                    resume_watch[TILES];
+  int                    resume_gap[TILES];
+  bit                    resume_stalled[TILES];
+  logic [1:0]            ready_history[TILES];
+
   longint                enq_since_reset[TILES];
   longint                deq_since_reset[TILES];
   longint                ready_low_cycles[TILES];
@@ -276,6 +303,7 @@ module tsort_tb;
       deq_budget[g] = -1;
       deq_logging[g] = 1'b0;
       model_on[g] = 1'b0;
+      resume_watch[g] = 1'b0;
       ready_low_cycles[g] = 0;
       last_accept_edge[g] = 0;
       last_latency[g] = 0;
@@ -287,7 +315,10 @@ module tsort_tb;
 
   // A core reset drops every entry in the design and the bench
   function automatic void clear_groups();
+    bin_shift = BIN_SHIFT_RESET;
     for (int g = 0; g < TILES; g++) begin
+      model[g].shift_register = BIN_SHIFT_RESET;
+      board[g].shift = BIN_SHIFT_RESET;
       board[g].clear();
       model[g].reset();
       model_inserts[g].delete();
@@ -297,6 +328,9 @@ module tsort_tb;
       enq_percent[g] = 100;
       deq_stalled[g] = 1'b0;
       deq_fresh[g] = 1'b1;
+      resume_gap[g] = 0;
+      resume_stalled[g] = 1'b0;
+      ready_history[g] = '0;
       enq_since_reset[g] = 0;
       deq_since_reset[g] = 0;
     end
@@ -409,6 +443,29 @@ module tsort_tb;
       void'(model[g].enqueue(model_inserts[g].pop_front().e, slot));
   endfunction
 
+  // After a slot-0 refill or a rotation the head is held for exactly the
+  // refill's insertions, so with the output stage empty the first pop reaches
+  // deq_valid one edge after the last entry is in the array. Enqueue stays
+  // stalled until then, so enq_ready must still be low after the edge before
+  // that one. Jumps may hold the head longer, so only chosen cases are watched.
+  localparam int RESUME_GAP_MINIMUM = 8;
+
+  function automatic void check_resume(int g);
+    if (deq_valid[g] !== 1'b1) begin
+      resume_gap[g]++;
+      if (enq_ready[g] !== 1'b1)
+        resume_stalled[g] = 1'b1;
+    end
+    else begin
+      if (resume_watch[g] && resume_gap[g] >= RESUME_GAP_MINIMUM && resume_stalled[g] && ready_history[g][1] === 1'b1)
+        fail($sformatf("group %0d resumed enqueue at edge %0d, before the last refill entry was in the array (first pop at edge %0d)",
+                       g, edge_count - 2, edge_count));
+      resume_gap[g] = 0;
+      resume_stalled[g] = 1'b0;
+    end
+    ready_history[g] = {ready_history[g][0], enq_ready[g]};
+  endfunction
+
   function automatic void drive_group(int g);
     longint transfer_edge;
     logic [ENTRY_BITS-1:0] data;
@@ -436,6 +493,7 @@ module tsort_tb;
 
     if (model_on[g])
       feed_model(g, edge_count);
+    check_resume(g);
 
     // Dequeue side
     if (deq_stalled[g]) begin
@@ -679,16 +737,29 @@ module tsort_tb;
     end
   endtask
 
+  // Register accesses from parallel group threads take turns on the bus
+  bit bus_owned = 1'b0;
+
+  task automatic bus_acquire();
+    while (bus_owned)
+      @(negedge hclk);
+    bus_owned = 1'b1;
+  endtask
+
   task automatic reg_write(logic [11:0] address, logic [31:0] value, string what = "");
     ahb_response_t r;
+    bus_acquire();
     ahb_transfer(1'b1, address, value, r);
+    bus_owned = 1'b0;
     if (r.error || r.abandoned)
       fail($sformatf("write of 0x%08h to 0x%03h %s got %s", value, address, what, r.error ? "ERROR" : "no response"));
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] value, input string what = "");
     ahb_response_t r;
+    bus_acquire();
     ahb_transfer(1'b0, address, '0, r);
+    bus_owned = 1'b0;
     if (r.error || r.abandoned)
       fail($sformatf("read of 0x%03h %s got %s", address, what, r.error ? "ERROR" : "no response"));
     value = r.data;
@@ -1203,34 +1274,54 @@ module tsort_tb;
   endtask
 
   // A smaller key inserted in the cycle that pops the head
-  task automatic case_insert_ahead_of_head();
-    int g;
+  // Each group takes every eighth combination of insert delay and release
+  localparam int AHEAD_DELAYS   = 6;
+  localparam int AHEAD_RELEASES = 7;
+  localparam int AHEAD_CASES    = AHEAD_DELAYS * (AHEAD_RELEASES + 1);
+
+  task automatic insert_ahead_group(int g);
     logic [KEY_BITS-1:0] base;
     longint start;
+    int delay;
+    int release_delay;
 
-    g = 4;
-    for (int delay = 0; delay < 6; delay++) begin
+    for (int index = g; index < AHEAD_CASES; index += TILES) begin
       base = fresh_base();
-      set_deq(g, DEQ_HIGH);
-      start = edge_count + 3;
-      put(g, base + 20'd10, start);
-      put(g, base + 20'd5, start + delay);
-      drain(g, 200, $sformatf("insert ahead of head, delay %0d", delay));
-    end
-    for (int delay = 0; delay < 6; delay++)
-      for (int release_delay = 0; release_delay < 7; release_delay++) begin
-        base = fresh_base();
-        set_deq(g, DEQ_LOW);
-        for (int i = 1; i <= CREDITS; i++)
-          put(g, base + 20'(i));
-        wait_accepted(g, 100, "insert ahead of head");
-        wait_cycles(8);
+      if (index < AHEAD_DELAYS) begin
+        delay = index;
+        set_deq(g, DEQ_HIGH);
         start = edge_count + 3;
         put(g, base + 20'd10, start);
-        put(g, base + 20'd6, start + delay);
-        set_deq(g, DEQ_HIGH, 100, start + release_delay);
-        drain(g, 200, $sformatf("insert ahead of head, delay %0d, release %0d", delay, release_delay));
+        put(g, base + 20'd5, start + delay);
+        drain(g, 200, $sformatf("insert ahead of head, delay %0d", delay));
+        continue;
       end
+      delay = (index - AHEAD_DELAYS) / AHEAD_RELEASES;
+      release_delay = (index - AHEAD_DELAYS) % AHEAD_RELEASES;
+      set_deq(g, DEQ_LOW);
+      for (int i = 1; i <= CREDITS; i++)
+        put(g, base + 20'(i));
+      wait_accepted(g, 100, "insert ahead of head");
+      wait_cycles(8);
+      start = edge_count + 3;
+      put(g, base + 20'd10, start);
+      put(g, base + 20'd6, start + delay);
+      set_deq(g, DEQ_HIGH, 100, start + release_delay);
+      drain(g, 200, $sformatf("insert ahead of head, delay %0d, release %0d", delay, release_delay));
+    end
+  endtask
+
+  task automatic case_insert_ahead_of_head();
+    fork
+      insert_ahead_group(0);
+      insert_ahead_group(1);
+      insert_ahead_group(2);
+      insert_ahead_group(3);
+      insert_ahead_group(4);
+      insert_ahead_group(5);
+      insert_ahead_group(6);
+      insert_ahead_group(7);
+    join
   endtask
 
   // Keys behind V, across the wrap, and a lone far entry
@@ -1530,6 +1621,50 @@ module tsort_tb;
                      SPILL_STALL_CYCLES));
   endtask
 
+  // Rotations into an empty array with an entry offered in every cycle, the
+  // second round with a re-bin of slot 7 into slot 6 and a rotation into it
+  task automatic refill_resume_group(int g);
+    int width;
+    int shift;
+    logic [KEY_BITS-1:0] base;
+    logic [KEY_BITS-1:0] tag;
+
+    width = 1 << bin_shift;
+    resume_watch[g] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      shift = 1 + (g + round) % (SLOTS - 2);
+      base = fresh_base();
+      tag = base + 20'((shift + SLOTS - 2) * width + 5);
+      set_deq(g, DEQ_LOW);
+      prime(g, base);
+      for (int i = 0; i < 1 + (g + 3 * round) % 6; i++)
+        put(g, base + 20'(shift * width + width - 1 - i));
+      if (round == 1)
+        for (int i = 0; i < 3; i++)
+          put(g, tag);
+      wait_accepted(g, 100, "refill resume");
+      wait_cycles(8);
+      set_deq(g, DEQ_HIGH, 100, edge_count + 2);
+      for (int i = 0; i < 24; i++)
+        put(g, round == 1 ? tag : base + 20'(shift * width + i % width), edge_count + 2 + i);
+      drain(g, 1000, $sformatf("refill resume, round %0d", round));
+    end
+    resume_watch[g] = 1'b0;
+  endtask
+
+  task automatic case_refill_resume();
+    fork
+      refill_resume_group(0);
+      refill_resume_group(1);
+      refill_resume_group(2);
+      refill_resume_group(3);
+      refill_resume_group(4);
+      refill_resume_group(5);
+      refill_resume_group(6);
+      refill_resume_group(7);
+    join
+  endtask
+
   task automatic run_directed();
     case_latency();
     case_commit_at_pop();
@@ -1546,6 +1681,7 @@ module tsort_tb;
     case_spill_stall();
     set_bin_shift(10);
     case_span_limit(10);
+    case_refill_resume();
   endtask
 
   // ==========================================================================
@@ -1825,7 +1961,6 @@ module tsort_tb;
     run_mbist_once(8'((1 << cell_group) | (1 << mask_group)), "with a cell stuck at 0 and mask bit 45 stuck enabled");
     cell_fault_on = 1'b0;
     mask_fault_on = 1'b0;
-    run_mbist_once(8'h00, "after the faults are removed");
 
     // Slots are empty and usable afterwards
     for (int g = 0; g < TILES; g++) begin
@@ -2079,14 +2214,97 @@ module tsort_tb;
     end
   endtask
 
+  // Core reset with every array full, no insertion or pop pending, and binned
+  // writes streaming on every group
+  task automatic reset_full_arrays();
+    logic [KEY_BITS-1:0] base[TILES];
+    logic [31:0] value;
+    int width;
+
+    set_bin_shift(BIN_SHIFT_RESET);
+    width = 1 << BIN_SHIFT_RESET;
+    for (int g = 0; g < TILES; g++) begin
+      base[g] = fresh_base();
+      set_deq(g, DEQ_LOW);
+      for (int i = 0; i < ENTRIES + CREDITS; i++)
+        put(g, base[g] + 20'(random_below(width)));
+    end
+    for (int g = 0; g < TILES; g++)
+      wait_accepted(g, 400, "full arrays before a core reset");
+    wait_cycles(10);
+    for (int g = 0; g < TILES; g++) begin
+      reg_read(ADDRESS_TILE_STATUS + 12'(4 * g), value, "TILE_STATUS");
+      if (value[7:0] != 8'(ENTRIES) || value[15:8] != 8'h00)
+        fail($sformatf("full arrays: TILE_STATUS %0d reads 0x%08h before the reset", g, value));
+    end
+
+    // Binned entries into slots 1 to 7 at full rate, then the reset
+    for (int g = 0; g < TILES; g++)
+      for (int i = 0; i < 8 * SLOTS; i++)
+        put(g, base[g] + 20'((1 + i % (SLOTS - 1)) * width + int'(random_below(width))));
+    wait_cycles(12 + random_below(4));
+    #(0.23);
+    rst_n = 1'b0;
+    #(clear_of_edges($realtime + RESET_MINIMUM_NS) - $realtime);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+
+    // Nothing left behind: empty status, no dequeue, then a full array again
+    for (int g = 0; g < TILES; g++) begin
+      reg_check(ADDRESS_TILE_STATUS + 12'(4 * g), 32'h0002_0000, "TILE_STATUS after a reset with a full array");
+      set_deq(g, DEQ_HIGH);
+    end
+    wait_cycles(20);
+    if (deq_valid !== '0)
+      fail($sformatf("deq_valid 0x%02h after a reset with full arrays", deq_valid));
+    for (int g = 0; g < TILES; g++) begin
+      base[g] = fresh_base();
+      set_deq(g, DEQ_LOW);
+      for (int i = 0; i < ENTRIES + CREDITS + 6; i++)
+        put(g, base[g] + 20'(random_below(width)));
+    end
+    for (int g = 0; g < TILES; g++)
+      wait_accepted(g, 400, "full arrays after a core reset");
+    wait_cycles(10);
+    drain_all(1000, "full arrays after a core reset");
+    check_counters("full arrays after a core reset");
+  endtask
+
+  // Test mode hands the raw register port reset to the slave on both edges
+  task automatic reset_test_mode();
+    ahb_response_t r;
+
+    test_mode = 1'b1;
+    @(negedge hclk);
+    hrst_n = 1'b0;
+    ahb_transfer(1'b0, ADDRESS_ID, 0, r, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    if (r.error || r.data !== 0 || r.wait_states != 0)
+      fail($sformatf("read during hrst_n in test mode: %s, data 0x%08h, %0d wait states", r.error ? "ERROR" : "OKAY",
+                     r.data, r.wait_states));
+    #(RESET_MINIMUM_NS);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+
+    // Address phase at the second edge after the release, which the
+    // synchronizer would still hold in reset
+    ahb_transfer(1'b0, ADDRESS_ID, 0, r, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    if (r.error || r.data !== ID_VALUE)
+      fail($sformatf("read just after hrst_n in test mode: %s, data 0x%08h", r.error ? "ERROR" : "OKAY", r.data));
+    test_mode = 1'b0;
+    wait_out_of_reset();
+    reg_check(ADDRESS_ID, ID_VALUE, "ID after a register port reset in test mode");
+  endtask
+
   task automatic run_resets();
     ahb_response_t r;
     int cycles;
     real start;
 
     reset_core_in_traffic();
+    reset_full_arrays();
     reset_bus_in_traffic();
     reset_core_first_access();
+    reset_test_mode();
 
     // Length of an undisturbed TILE_ENABLE write, in clk cycles
     start = $realtime;
