@@ -6,6 +6,7 @@ module lane_output_stage
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Tile head
   input  logic                  tile_head_valid,
@@ -26,6 +27,9 @@ module lane_output_stage
   logic                               dequeue;
   logic [CREDITS-1:0]                 moved_valid;
   logic [CREDITS-1:0]                 load_head;
+  logic                               stage_active;
+  logic                               stage_clk;
+  logic [CREDITS-1:0][ENTRY_BITS-1:0] next_data;
 
   // Key back to tag
   assign head_tag   = tile_head_data[ENTRY_BITS-1:QUEUE_BITS] + virtual_time;
@@ -50,19 +54,32 @@ module lane_output_stage
       stage_valid <= moved_valid | load_head;
   end
 
+  // deq_ready comes from the far edge of the die and must not reach a clock
+  // gate, which is clocked ahead of its registers. The entries therefore sit
+  // behind an explicit gate on the stage's own state, which synthesis does
+  // not merge with the select, and deq_ready only selects their next value.
+  assign stage_active = stage_valid[0] | tile_head_valid;
+
+  tsort_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_active),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
   // The data select leaves deq_ready out: an entry that loads the head
   // always has an empty entry above it, with or without a dequeue.
   for (genvar i = 0; i < CREDITS; i++) begin : g_stage
     if (i + 1 < CREDITS) begin : g_inner
-      always_ff @(posedge clk) begin
-        if (load_head[i] | dequeue)
-          stage_data[i] <= stage_valid[i+1] ? stage_data[i+1] : head_entry;
-      end
+      assign next_data[i] = (load_head[i] | dequeue)
+                          ? (stage_valid[i+1] ? stage_data[i+1] : head_entry)
+                          : stage_data[i];
     end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (load_head[i])
-          stage_data[i] <= head_entry;
-      end
+      assign next_data[i] = load_head[i] ? head_entry : stage_data[i];
+    end
+
+    always_ff @(posedge stage_clk) begin
+      stage_data[i] <= next_data[i];
     end
   end
 

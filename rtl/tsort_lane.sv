@@ -192,6 +192,7 @@ module tsort_lane
   lane_output_stage u_output (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .tile_head_valid  (tile_head_valid),
     .tile_head_data   (tile_head_data),
     .virtual_time     (virtual_time),
