@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Stages in order, each a script of the same name
-TOP_STAGES := floorplan power place
+TOP_STAGES := floorplan power place cts grt route final
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -14,6 +14,7 @@ export TOP_MARGIN_NORTH_SOUTH    ?= 2.16
 export TOP_SPINE_HEIGHT          ?= 40.5
 export TOP_SRAM_GAP              ?= 2.16
 export TOP_MACRO_HALO            ?= 1.08
+export TOP_SRAM_PIN_CLEARANCE    ?= 2.16
 export TOP_CONTROL_WIDTH         ?= 32.4
 export TOP_PIN_LAYER_WEST_EAST   ?= M6
 export TOP_PIN_LAYER_NORTH_SOUTH ?= M5
@@ -44,6 +45,38 @@ export TOP_MAX_LAYER             ?= M7
 export TOP_CLOCK_MIN_LAYER       ?= M4
 export TOP_PLACE_DENSITY         ?= 0.60
 # The placer's own buffering of the half-spread top added some 22,000
-# buffers, so the top leaves timing repair to the steps after the clock tree
+# buffers, so the top repairs timing only once the cells are legal
 export TOP_PLACE_KEEP_RESIZE     ?= 0
 export TOP_DERATE                ?= 0.05
+export TOP_SETUP_MARGIN          ?= 20
+export TOP_PORT_REPEATER         ?= BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export TOP_CLOCK_RC_LAYER        ?= M5
+export TOP_CTS_ROOT_BUFFER       ?= BUFx12f_ASAP7_75t_L
+export TOP_CTS_BUFFERS           ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_CTS_CLUSTER_SIZE      ?= 24
+export TOP_CTS_CLUSTER_DIAMETER  ?= 20
+export TOP_HOLD_MARGIN           ?= 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The estimate on global routes prices some clock branches up to 40 ps
+# later than extraction does, which flatters the port inputs
+export TOP_ROUTE_SETUP_MARGIN    ?= 60
+export TOP_ROUTE_THREADS         ?= 8
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold voltage takes fill of its own flavour beside it
+top_fill_masters := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export TOP_FILL_CELLS            ?= $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(top_fill_masters)))
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+export TOP_RC_RULES              ?= $(KIT_DIR)/rcx_patterns.rules

@@ -83,3 +83,43 @@ clocks. A dash means that the run did not reach that figure.
      - 0
      - 0
      - 3,794 um2, 23,089 cells with taps, 61.9 %; IR drop 0.26 %; SIGNOFF PASS
+   * - top-place-2
+     - placement
+     - -2.2
+     - 0.002
+     - --
+     - --
+     - --
+     - 5,004 um2, 37,323 cells, 816 port repeaters
+   * - top-grt-1
+     - global route
+     - -34.5
+     - --
+     - --
+     - 0
+     - --
+     - before the channel repeaters
+   * - top-route-1
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 784
+     - markers at two memories' pins
+   * - top-final-1
+     - final
+     - +12.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,663 um2, 41,930 cells, 76.9 %
+   * - top-final-1 sign-off
+     - timing checks
+     - +16.9
+     - 0
+     - +9.8 (FF)
+     - --
+     - --
+     - every timing group passes

@@ -63,6 +63,47 @@ gds  = "build/tsort_tile/layout/final.gds"
 lib  = { slow = "build/tsort_tile/views/tsort_tile_slow.lib", typical = "build/tsort_tile/views/tsort_tile_typ.lib", fast = "build/tsort_tile/views/tsort_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+# Each bump feeds the M9 straps under its pad (the power stage lists them),
+# VDD and VSS alternating on the 50 um checkerboard.
+[power]
+sources.VDD = [
+  ["M9", 20.313, 25.000], ["M9", 26.563, 25.000], ["M9", 32.813, 25.000],
+  ["M9", 120.313, 25.000], ["M9", 126.563, 25.000], ["M9", 132.813, 25.000],
+  ["M9", 220.313, 25.000], ["M9", 226.563, 25.000], ["M9", 232.813, 25.000],
+  ["M9", 320.313, 25.000], ["M9", 326.563, 25.000], ["M9", 332.813, 25.000],
+  ["M9", 420.313, 25.000], ["M9", 426.563, 25.000], ["M9", 432.813, 25.000],
+  ["M9", 70.313, 75.000], ["M9", 76.563, 75.000], ["M9", 82.813, 75.000],
+  ["M9", 170.313, 75.000], ["M9", 176.563, 75.000], ["M9", 182.813, 75.000],
+  ["M9", 270.313, 75.000], ["M9", 276.563, 75.000], ["M9", 282.813, 75.000],
+  ["M9", 370.313, 75.000], ["M9", 376.563, 75.000], ["M9", 382.813, 75.000],
+  ["M9", 470.313, 75.000], ["M9", 476.563, 75.000], ["M9", 20.313, 125.000],
+  ["M9", 26.563, 125.000], ["M9", 32.813, 125.000], ["M9", 120.313, 125.000],
+  ["M9", 126.563, 125.000], ["M9", 132.813, 125.000], ["M9", 220.313, 125.000],
+  ["M9", 226.563, 125.000], ["M9", 232.813, 125.000], ["M9", 320.313, 125.000],
+  ["M9", 326.563, 125.000], ["M9", 332.813, 125.000], ["M9", 420.313, 125.000],
+  ["M9", 426.563, 125.000], ["M9", 432.813, 125.000]
+]
+sources.VSS = [
+  ["M9", 67.188, 25.000], ["M9", 73.438, 25.000], ["M9", 79.688, 25.000],
+  ["M9", 167.188, 25.000], ["M9", 173.438, 25.000], ["M9", 179.688, 25.000],
+  ["M9", 267.188, 25.000], ["M9", 273.438, 25.000], ["M9", 279.688, 25.000],
+  ["M9", 367.188, 25.000], ["M9", 373.438, 25.000], ["M9", 379.688, 25.000],
+  ["M9", 467.188, 25.000], ["M9", 473.438, 25.000], ["M9", 17.188, 75.000],
+  ["M9", 23.438, 75.000], ["M9", 29.688, 75.000], ["M9", 117.188, 75.000],
+  ["M9", 123.438, 75.000], ["M9", 129.688, 75.000], ["M9", 217.188, 75.000],
+  ["M9", 223.438, 75.000], ["M9", 229.688, 75.000], ["M9", 317.188, 75.000],
+  ["M9", 323.438, 75.000], ["M9", 329.688, 75.000], ["M9", 417.188, 75.000],
+  ["M9", 423.438, 75.000], ["M9", 429.688, 75.000], ["M9", 67.188, 125.000],
+  ["M9", 73.438, 125.000], ["M9", 79.688, 125.000], ["M9", 167.188, 125.000],
+  ["M9", 173.438, 125.000], ["M9", 179.688, 125.000], ["M9", 267.188, 125.000],
+  ["M9", 273.438, 125.000], ["M9", 279.688, 125.000], ["M9", 367.188, 125.000],
+  ["M9", 373.438, 125.000], ["M9", 379.688, 125.000], ["M9", 467.188, 125.000],
+  ["M9", 473.438, 125.000]
+]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

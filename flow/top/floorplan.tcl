@@ -76,18 +76,65 @@ dict for {group inst} $tiles {
 # east of its memory (pins east, MY)
 set sram_gap    $::env(TOP_SRAM_GAP)
 set sram_bottom [expr {$spine_bottom + ($spine_height - $sram_height) / 2.0}]
+
+# A memory's pins are tiny M4 squares on its edge, a few nm from its own M4
+# supply stripes. The router reached them only where the edge lies midway
+# between two M5 tracks and well clear of the top grid's M5 straps, so each
+# edge moves outwards to the middle between two straps (whose centres lie at
+# half a pitch) and then to the middle between two tracks.
+set m5_grid [$block findTrackGrid [[$block getTech] findLayer M5]]
+set m5_origin [to_microns [lindex [$m5_grid getGridX] 0]]
+set m5_pitch  [expr {[to_microns [lindex [$m5_grid getGridX] 1]] - $m5_origin}]
+set strap_pitch $::env(TOP_M5_STRAP_PITCH)
+
+proc pin_edge {edge direction strap_pitch origin pitch} {
+  if {$direction < 0} {
+    set edge [expr {floor($edge / $strap_pitch) * $strap_pitch}]
+  } else {
+    set edge [expr {ceil($edge / $strap_pitch) * $strap_pitch}]
+  }
+  set offset [expr {fmod($edge - $origin, $pitch)}]
+  return [expr {$edge - $offset + $pitch / 2.0}]
+}
+
 dict for {group inst} $memories {
   set column [expr {$group % $columns}]
   set middle [expr {[column_left $column] + $tile_width / 2.0}]
   if {$group < $columns} {
-    set x [expr {$middle - $sram_gap / 2.0 - $sram_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $sram_bottom] -orientation R0
+    set edge [pin_edge [expr {$middle - $sram_gap / 2.0 - $sram_width}] -1 \
+      $strap_pitch $m5_origin $m5_pitch]
+    place_macro -macro_name [$inst getName] -location [list $edge $sram_bottom] -orientation R0
   } else {
-    set x [expr {$middle + $sram_gap / 2.0}]
-    place_macro -macro_name [$inst getName] -location [list $x $sram_bottom] -orientation MY
+    set edge [pin_edge [expr {$middle + $sram_gap / 2.0 + $sram_width}] 1 \
+      $strap_pitch $m5_origin $m5_pitch]
+    place_macro -macro_name [$inst getName] -location [list [expr {$edge - $sram_width}] $sram_bottom] \
+      -orientation MY
   }
   $inst setPlacementStatus FIRM
 }
+
+# The placer keeps the strip in front of a memory's pins free, so that
+# every pin keeps room for its vias and the wires that leave it on M4. The
+# strip is soft because the row end caps stand in it.
+set clearance [to_dbu $::env(TOP_SRAM_PIN_CLEARANCE)]
+dict for {group inst} $memories {
+  set box [$inst getBBox]
+  if {$group < $columns} {
+    set strip [odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$box yMin] \
+      [$box xMin] [$box yMax]]
+  } else {
+    set strip [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + $clearance}] [$box yMax]]
+  }
+  $strip setSoft
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The swap rebuilds each flop, and a rebuilt flop belongs to no group, so it
+# runs before the regions take their cells.
+set scan_flops [swap_scan_flops [port_net scan_en]]
 
 # ----------------------------------------------------------------------------
 # Lane and control regions in the spine
@@ -127,6 +174,7 @@ dict for {group memory} $memories {
 }
 set control_region [make_region control $control_left $spine_bottom $control_right $spine_top]
 
+# The reset fan-out registers of a lane and its tile stand in that lane.
 # Registers keep their unit in their names, gates and inferred clock gates
 # mostly do not. A gate belongs to the unit whose registers it feeds, so the
 # labels spread backwards from the named cells over the nets, a round at a
@@ -146,6 +194,8 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[regexp {^g_group\\?\[[0-9]+\\?\][./]u_lane[./]} $name]} {
     dict set owner $inst $group
+  } elseif {[regexp {^u_reset[./](lane|tile)_rst_n\\?\[([0-9]+)\\?\]} $name -> kind fanout]} {
+    dict set owner $inst $fanout
   } elseif {[regexp {^u_[a-z]+[./]} $name]} {
     dict set owner $inst control
   } else {
@@ -290,13 +340,11 @@ spread_pins [list "scan_in\[$hclk_chain\]" "scan_out\[$hclk_chain\]"] \
   [expr {$middle - $south_pitch / 2.0}] [expr {$middle + $south_pitch / 2.0}]
 
 # ----------------------------------------------------------------------------
-# Taps and scan flops
+# Taps
 # ----------------------------------------------------------------------------
 tapcell -distance $::env(TOP_TAP_DISTANCE) \
   -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
-
-set scan_flops [swap_scan_flops [port_net scan_en]]
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -1,0 +1,48 @@
+# ============================================================================
+# cts.tcl : top clock trees, timing and hold repair
+# ============================================================================
+source [file join [file dirname [info script]] .. common.tcl]
+
+set corners {slow fast}
+open_stage $corners
+free_test_ports {scan_en}
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+  -clock $::env(TOP_CLOCK_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+
+# Clock wires are priced as the upper layers that carry them, not as the
+# platform's average clock wire
+set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
+  -buf_list $::env(TOP_CTS_BUFFERS) \
+  -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
+
+# Port budgets now count from the mean arrival of the tree
+set ::clock_tree_built 1
+read_stage_sdc
+free_test_ports {scan_en}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair at the slow and fast corners
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+adopt_region_cells
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+write_timing_reports cts $corners
+write_figures cts.txt [concat [corner_figures $corners] [layout_figures]]
+
+close_stage

@@ -1,0 +1,47 @@
+# ============================================================================
+# grt.tcl : top global route and repair on routed estimates
+# ============================================================================
+source [file join [file dirname [info script]] .. common.tcl]
+
+set ::clock_tree_built 1
+set corners {slow fast}
+open_stage $corners
+free_test_ports {scan_en}
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+  -clock $::env(TOP_CLOCK_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Overflow stops the stage here, where it is cheap to judge
+global_route -congestion_report_file [file join $::env(REPORT_DIR) grt_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+write_timing_reports grt_before $corners
+set routed_figures [corner_figures $corners]
+
+# ----------------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------------
+# Timing alone: an electrical repair here took the short M2 and M4 segments
+# of the routes for long wires and added some 36,000 buffers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# Hold buffers on the short dequeue paths spend the setup margin that the
+# extracted wires need, so setup is repaired once more behind them
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
+adopt_region_cells
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_timing_reports grt $corners
+set before {}
+foreach {name value} $routed_figures {
+  lappend before before_repair_$name $value
+}
+write_figures grt.txt [concat $before [corner_figures $corners] [layout_figures]]
+
+close_stage
