@@ -149,6 +149,43 @@ $(TILE_VIEWS)/tsort_tile_%.lib: $(BUILD)/tsort_tile/layout/$(TILE_VIEW_STAGE).od
 
 $(TILE_LEF): $(call tile_lib,slow)
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both levels,
+# from the final databases, for chip integration
+VIEWS        := $(BUILD)/views
+TOP_VIEWS    := $(BUILD)/tsort/views
+top_lib       = $(TOP_VIEWS)/tsort_$(1).lib
+
+$(TOP_VIEWS)/tsort_views.sdc: $(tsort_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/tsort_%.lib: $(BUILD)/tsort/layout/final.odb $(TOP_VIEWS)/tsort_views.sdc flow/top/abstract.tcl
+	LEVEL=tsort SDC=$(TOP_VIEWS)/tsort_views.sdc CORNER=$* IN_DB=$< \
+	OUT_LIB=$@ OUT_LEF=$(if $(filter slow,$*),$(TOP_VIEWS)/tsort.lef) REPORT_DIR=$(BUILD)/tsort/reports \
+	$(tsort_LAYOUT_ENV) $(PNR) -log $(@:.lib=.log) flow/top/abstract.tcl
+
+$(TOP_VIEWS)/tsort.lef: $(call top_lib,slow)
+
+.PHONY: views
+views: $(foreach corner,$(TILE_VIEW_CORNERS),$(call top_lib,$(corner)) $(call tile_lib,$(corner))) \
+       $(TOP_VIEWS)/tsort.lef $(TILE_LEF) $(BUILD)/tsort/layout/final.gds $(BUILD)/tsort_tile/layout/final.gds \
+       $(BUILD)/tsort/layout/final.v $(BUILD)/tsort_tile/layout/final.v
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/tsort/layout/final.gds $(VIEWS)/tsort.gds
+	cp $(BUILD)/tsort_tile/layout/final.gds $(VIEWS)/tsort_tile.gds
+	cp $(TOP_VIEWS)/tsort.lef $(TILE_LEF) $(VIEWS)/
+	cp $(BUILD)/tsort/layout/final.v $(VIEWS)/tsort.v
+	cp $(BUILD)/tsort_tile/layout/final.v $(VIEWS)/tsort_tile.v
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  cp $(TOP_VIEWS)/tsort_$$corner.lib $(TOP_VIEWS)/tsort_$$corner.spef $(VIEWS)/; \
+	  cp $(TILE_VIEWS)/tsort_tile_$$corner.lib $(TILE_VIEWS)/tsort_tile_$$corner.spef $(VIEWS)/; \
+	done
+	cp $(tsort_SDC) $(tsort_SHIFT_SDC) $(VIEWS)/
+	ls $(VIEWS)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
@@ -255,9 +292,9 @@ check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/
 .PHONY: bench bench-tile bench-top
 bench: bench-top bench-tile
 bench-top:
-	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tsort.bench
+	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort.bench
 bench-tile:
-	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench --out $(BUILD)/signoff/tsort_tile.bench
+	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tsort_tile.bench
 
 # Own checks of the targets that sign-off does not judge
 include signoff/checks.mk
@@ -274,16 +311,18 @@ ci:
 	bash scripts/ci_run.sh "$(CI_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
 
 # Every level from a clean build, then the whole sign-off of each; outside CI
+# The own checks then read the final netlists and sign-off's parasitics
+FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE=final POWER_STAGE=final \
+                POWER_SPEF_TOP=$(BUILD)/signoff/tsort/parasitics/TT.spef \
+                POWER_SPEF_TILE=$(BUILD)/signoff/tsort_tile/parasitics/TT.spef
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
+	$(MAKE) -k own-checks $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) signoff/tsort_tile.toml --out $(BUILD)/signoff/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
 	$(SIGNOFF) signoff/tsort.toml --out $(BUILD)/signoff/tsort
 
-$(BUILD)/%/layout/final.def:
-	@echo "The layout flow ends at $(lastword $($*_STAGES)) for now; routing and the final database are not scripted yet" >&2
-	@exit 1
 
 .PHONY: versions clean
 versions:

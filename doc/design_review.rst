@@ -7,8 +7,8 @@ it, in three passes: ordinary operation; limits, errors and mode changes; and a
 recomputation of the budgets. A second reading of the plan added R10 to R15.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-Bench runs are named by their plusargs (section 5 of the verification plan in
-the Jolieta-TSORT Specification).
+Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
+Jolieta-TSORT Own Sign-off Checks, section 5.
 
 1. Findings
 ===========

@@ -17,19 +17,20 @@ View         File                                          Level
 ===========  ===========================================  ====================
 GDS          tsort.gds (tiles merged), tsort_tile.gds      tsort, tsort_tile
 LEF          tsort.lef, tsort_tile.lef                     tsort, tsort_tile
-Liberty      tsort_<corner>.lib, tsort_tile_<corner>.lib   SS, TT and FF
+Liberty      tsort_<corner>.lib, tsort_tile_<corner>.lib   slow, typ and fast
 netlist      tsort.v, tsort_tile.v                         final, with scan
-SPEF         tsort_<corner>.spef, tsort_tile_<corner>.spef  extracted
+SPEF         tsort_<corner>.spef, tsort_tile_<corner>.spef  slow, typ and fast
 SDC          tsort_func.sdc, tsort_shift.sdc               by mode
 ===========  ===========================================  ====================
 
-The views are generated, never committed. The README states which of them the
-current commit produces and which are still open.
+Each Liberty view and its SPEF are written for one corner in a session of its
+own, from the constraints without their driving cells. The views are
+generated, never committed.
 
 2. Placement and power
 ======================
 
-The block is about 490 x 160 um. Its enqueue pins lie on the west edge, its
+The block is 480.06 x 158.22 um. Its enqueue pins lie on the west edge, its
 dequeue pins on the east edge and its AHB-Lite pins on the north edge, ordered
 by group. Scan pins lie on the south edge. The block uses M1 to M7 for signals;
 M8 and M9 carry its power grid, which expects bumps on a 50 um pitch with VDD

@@ -178,10 +178,12 @@ hold at SS and FF, with 5 % on-chip variation.
 7.1 Tile
 --------
 
-The first estimate gives a tile of about 24,000 cells and 3,400 flops, about
-3,100 um2 of cell area. At the starting utilization of 52 % that needs a core
-of about 6,000 um2, a 2:1 rectangle of about 110 x 55 um. The size is redone
-from each synthesis (runs/). All pins lie on the long edge facing the spine.
+The first estimate gave a tile of about 24,000 cells and 3,400 flops, about
+3,100 um2 of cell area. At 128 entries the synthesized tile has 20,332 cells,
+4,557 flops and 3,186 um2 (run tile-synth-128). At the starting utilization
+of 52 % that needs a core of 6,127 um2, a 2:1 rectangle of 110.70 x 55.35 um
+on the site and row grid, in a die of 111.24 x 56.70 um. The size is redone
+from each synthesis. All pins lie on the long edge facing the spine.
 The M6 band farthest from that edge, a third of the tile height, carries no
 tile wire or pin and is left to the top's enqueue and dequeue nets that pass
 over the tile.
@@ -194,11 +196,12 @@ mirrored (MX), so that every tile's pins face the spine. Channels between
 tiles are at most 10 um. The spine runs west to east between the rows. Each
 column of the spine holds the lanes of its north and south tile, with their two
 memories side by side in the middle and pins facing their own lane; the
-memory height (33.6 um) sets the spine at about 40 um. The AHB-Lite slave, the
+memory height (33.6 um) sets the spine at 40.5 um. The AHB-Lite slave, the
 registers and the MBIST sit in the middle of the spine. Enqueue pins are on
 the west edge, dequeue pins on the east edge, AHB-Lite pins on the north edge.
-Repeaters for nets that pass over tiles sit in the channels and the spine. The
-die is about 490 x 160 um.
+Each enqueue and dequeue net that passes over tiles gets one repeater in every
+channel it crosses, and runs on the tiles' reserved M6 band between them. With
+8.1 um channels the die is 480.06 x 158.22 um.
 
 8. Power grid
 =============

@@ -170,3 +170,28 @@ Target                     Bad input                                   Expected 
 The memory enable test of the power check has no bad input of its own. A
 netlist that enables a memory at idle also fails the bench's own idle check,
 which makes the power check stop before it reads the activity.
+
+5. Bench runs
+=============
+
+The self-checking testbench of the top runs in the sign-off command once for
+each run below, on the RTL and on the netlists. It reaches the design only
+through its ports and the memory model's package variables. The tile is
+tested where it stands, through the same runs.
+
+==========================  ================================================================
+Run                         Contents
+==========================  ================================================================
+``test=workload``           every tile full, one enqueue and one dequeue per group and cycle,
+                            tags advancing from the last dequeued tag; figures
+                            ``gtags_per_s`` and ``moved_per_insert``, power window
+``test=idle``               tiles empty, no requests; no memory enable may rise
+``test=partial``            groups 0 and 4 at full rate, six groups empty
+``test=directed``           one case for each review finding, the latency of a minimum entry
+``test=random +seed=N``     random traffic with backpressure, spill, refill, rotation,
+                            re-bin, re-base and the 2^20 wrap (seeds 1 and 2)
+``test=registers``          every register and error response, MBIST interlocks
+``test=mbist``              MBIST passing, and failing on a stuck cell and a stuck mask bit
+``test=resets``             each reset alone and both at minimum length, swept over a
+                            register transfer, in mid-traffic and with full arrays
+==========================  ================================================================
