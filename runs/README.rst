@@ -123,3 +123,27 @@ clocks. A dash means that the run did not reach that figure.
      - --
      - --
      - every timing group passes
+   * - top-signoff-1
+     - sign-off
+     - +16.9
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 5 (V0.M1.AUX.3)
+     - 95.5 mW; IR drop VSS 2.66 % (FAIL); 26 checks passed
+   * - top-ir-1 (trial)
+     - final
+     - -22.0 (flow)
+     - -0.1
+     - +8.4
+     - 0
+     - --
+     - M7 0.816 um, M8 and M9 2.0 um; IR drop 1.515 % (pass)
+   * - top-ir-2 (trial)
+     - final
+     - -8.3 (flow)
+     - -0.03
+     - +8.9 (FF)
+     - 0
+     - --
+     - M8 and M9 2.0 um only; IR drop in top-signoff-1's record
