@@ -146,4 +146,4 @@ clocks. A dash means that the run did not reach that figure.
      - +8.9 (FF)
      - 0
      - --
-     - M8 and M9 2.0 um only; IR drop in top-signoff-1's record
+     - M8 and M9 2.0 um only; IR drop 1.588 % (pass)

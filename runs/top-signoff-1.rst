@@ -36,7 +36,25 @@ the current crosses 0.544 um M7 straps and 1.2 um M8 and M9 straps. A trial
 in a scratch build with M7 at 0.816 um and M8 and M9 at 2.0 um (the layers'
 maximum) read 1.515 % and passed both rails, but the wider M7 took routing
 from the top and the flow's final setup fell from +12.4 ps to -22.0 ps. A
-second trial with M8 and M9 widened alone follows in top-ir-2.
+second trial (top-ir-2) widened M8 and M9 alone, which carry no signal:
+IR drop read 1.588 % and passed both rails, and the flow's final setup read
+-8.3 ps (TNS -31 ps) against +12.4 ps, since the rebuilt grid moved the
+placement. The flow has read about 4.5 ps below sign-off on this layout, so
+the miss is small; the committed settings stay those of top-final-1 until a
+run with the new grid closes setup by repair or ECO.
+
+=========================  ============  ===========  ===========
+Figure                     top-final-1   top-ir-1     top-ir-2
+=========================  ============  ===========  ===========
+M7 / M8 and M9 width (um)  0.544 / 1.2   0.816 / 2.0  0.544 / 2.0
+IR drop, worst rail        2.66 %        1.515 %      1.588 %
+flow setup at SS (ps)      +12.4         -22.0        -8.3
+flow hold at FF (ps)       +6.8          +8.8         +8.9
+=========================  ============  ===========  ===========
+
+The trials ran the committed stages with the widths given on the make
+command line, in scratch build folders, and sign-off's grid and ir checks
+alone.
 
 DRC: five markers of V0.M1.AUX.3, each inside an OAI21x1_ASAP7_75t_R cell of
 the central control region, at the router's via on one of its pins. The
