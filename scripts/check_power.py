@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -206,6 +207,123 @@ def read_power_report(path):
     return float(total.group(4)), memories, groups
 
 
+def memory_names(path):
+    """Names of the memory rows that read_power_report counts."""
+    with open(path) as handle:
+        text = handle.read()
+    number = r"[-+]?\d+\.\d+(?:e[-+]\d+)?"
+    return {unescape(match.group(1)) for match in
+            re.finditer(rf"^\s*{number}\s+{number}\s+{number}\s+{number}\s+([^\s%]+)\s*$", text, re.M)}
+
+
+def read_json(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except ValueError as error:
+        raise CheckError(f"{path}: {error}")
+
+
+def activity_annotation(text, log_path, ports):
+    """Pins by source of activity, with the unannotated ones split into ports and cell pins."""
+    block = re.search(r"^ACTIVITY ANNOTATION BEGIN\n(.*?)^ACTIVITY ANNOTATION END$", text, re.S | re.M)
+    if not block:
+        raise CheckError(f"{log_path}: no activity annotation report")
+    counts = {}
+    unannotated = []
+    listing = False
+    for line in block.group(1).splitlines():
+        if not line.strip():
+            continue
+        count = re.fullmatch(r"(\w+)\s+(\d+)", line.strip())
+        if line.strip() == "Unannotated pins:":
+            listing = True
+        elif listing and line.startswith(" "):
+            unannotated.append(unescape(line.strip()))
+        elif count and not listing:
+            counts[count.group(1)] = int(count.group(2))
+        else:
+            raise CheckError(f"{log_path}: cannot read '{line}' in the activity annotation report")
+    if not counts:
+        raise CheckError(f"{log_path}: the activity annotation report counts no pins")
+    if len(unannotated) != counts.get("unannotated", 0):
+        raise CheckError(f"{log_path}: {counts.get('unannotated', 0)} unannotated pins counted, "
+                         f"{len(unannotated)} listed")
+    on_ports = sum(1 for name in unannotated if name in ports)
+    return counts, on_ports, len(unannotated) - on_ports
+
+
+def same_power(first, second):
+    return abs(first - second) <= 1e-4 * max(abs(first), abs(second)) + 1e-12
+
+
+def copy_order(name):
+    return [int(number) for number in re.findall(r"\d+", name)], name
+
+
+def breakdown(run, log_text, log_path, work, memories, ports):
+    """Standard cells of each block copy and of the top, and the clock group of each level."""
+    groups = read_json(os.path.join(work, f"{run}_groups.json"))
+    cells = read_json(os.path.join(work, f"{run}_cells.json"))
+    clock_cells = read_json(os.path.join(work, f"{run}_clock.json"))
+    try:
+        total = float(groups["Total"]["total"])
+        clock = float(groups["Clock"]["total"])
+        cells = [(unescape(entry["name"]), float(entry["total"])) for entry in cells]
+        clock_cells = [(unescape(entry["name"]), float(entry["total"])) for entry in clock_cells]
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"{run}: cannot read the power of groups or cells ({error})")
+
+    copies = sorted(re.findall(r"^BLOCK COPY (\S+)$", log_text, re.M), key=copy_order)
+    if not copies:
+        raise CheckError(f"{log_path}: no copy of a hardened block in the design")
+
+    def level(name):
+        for copy in copies:
+            if name.startswith(copy + "/"):
+                return copy
+        return None
+
+    if not same_power(sum(power for _, power in cells), total):
+        raise CheckError(f"{run}: the cells add up to {sum(power for _, power in cells) * 1e3:.6f} mW, "
+                         f"the Total row is {total * 1e3:.6f} mW")
+    if not same_power(sum(power for _, power in clock_cells), clock):
+        raise CheckError(f"{run}: the clock network cells add up to "
+                         f"{sum(power for _, power in clock_cells) * 1e3:.6f} mW, "
+                         f"the Clock row is {clock * 1e3:.6f} mW")
+    missing = memories - {name for name, _ in cells}
+    if missing:
+        raise CheckError(f"{run}: memory {sorted(missing)[0]} is not among the cells")
+
+    by_copy = {copy: 0.0 for copy in copies}
+    top = 0.0
+    for name, power in cells:
+        if name in memories:
+            continue
+        copy = level(name)
+        if copy is None:
+            top += power
+        else:
+            by_copy[copy] += power
+    clock_copies = sum(power for name, power in clock_cells if level(name) is not None)
+
+    counts, unannotated_ports, unannotated_cells = activity_annotation(log_text, log_path, ports)
+    pins = sum(counts.values())
+    annotated = pins - counts.get("unannotated", 0)
+    return {
+        "copies": [(copy, by_copy[copy]) for copy in copies],
+        "top": top,
+        "total": total,
+        "clock": clock,
+        "clock_copies": clock_copies,
+        "clock_top": clock - clock_copies,
+        "pins": pins,
+        "annotated": annotated,
+        "unannotated_ports": unannotated_ports,
+        "unannotated_cells": unannotated_cells,
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, netlist options included")
@@ -245,15 +363,23 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     if args.spef_top:
         print("Parasitics: extracted, from the given SPEF files")
+        print(f"SPEF top {args.spef_top} block {args.spef_block}")
     else:
         print("NOTE: no SPEF given; wires are not counted and every figure below is an estimate")
 
     cells = read_liberty([path for path in args.liberty if args.memory not in os.path.basename(path)])
     modules = {}
+    block_modules = set()
     for path in args.block + [args.netlist]:
-        modules.update(read_netlist(path))
+        found = read_netlist(path)
+        if path in args.block:
+            block_modules.update(found)
+        modules.update(found)
     top_module(modules, args.top, args.netlist)
     activity = PinActivity(modules, cells, args.top)
+    blocks = sorted({instance.master for instance in modules[args.top].instances
+                     if instance.master in block_modules})
+    ports = set(modules[args.top].port_bits())
 
     models = write_cell_models(args.cell_models, os.path.join(args.work, "cells"), FLOP_OUTPUT_DELAY_NS)
     files = os.path.join(args.work, "files.f")
@@ -302,7 +428,11 @@ def main():
                            LIBS=" ".join(args.liberty),
                            NETLISTS=" ".join(args.block + [args.netlist]),
                            TOP=args.top, SDC=args.sdc, SAIF=pins_saif, SAIF_SCOPE=args.dut, REPORT=report,
-                           SPEF_TOP=args.spef_top, SPEF_BLOCK=args.spef_block, BLOCK=args.block_master)
+                           SPEF_TOP=args.spef_top, SPEF_BLOCK=args.spef_block, BLOCK=args.block_master,
+                           BLOCKS=" ".join(blocks),
+                           GROUPS_JSON=os.path.join(args.work, f"{run}_groups.json"),
+                           CELLS_JSON=os.path.join(args.work, f"{run}_cells.json"),
+                           CLOCK_JSON=os.path.join(args.work, f"{run}_clock.json"))
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_power.tcl")
         log_path = os.path.join(args.work, f"{run}_power.log")
         command = shlex.split(args.pnr) + ["-log", log_path, script]
@@ -321,6 +451,37 @@ def main():
               f"memories {sum(memories) * 1e3:.3f} mW ({len(memories)})  standard cells {standard * 1e3:.3f} mW")
         figure(f"power_{run}_std_mw", f"{standard * 1e3:.3f}")
         figure(f"power_{run}_memory_mw", f"{sum(memories) * 1e3:.3f}")
+
+        parts = breakdown(run, result.stdout, log_path, args.work, memory_names(report), ports)
+        drivers = re.search(r"Found (\d+) unannotated drivers", result.stdout)
+        if args.spef_top and not drivers:
+            raise CheckError(f"{log_path}: no parasitic annotation count")
+        copies_std = sum(power for _, power in parts["copies"])
+        if not same_power(copies_std + parts["top"], standard):
+            raise CheckError(f"{run}: block copies and top add up to {(copies_std + parts['top']) * 1e3:.6f} mW "
+                             f"of standard cells, the report gives {standard * 1e3:.6f} mW")
+        print(f"  {run:8s} block copies {copies_std * 1e3:.3f} mW ({len(parts['copies'])})  "
+              f"top {parts['top'] * 1e3:.3f} mW  clock {parts['clock'] * 1e3:.3f} mW  "
+              f"annotated {parts['annotated']} of {parts['pins']} pins")
+        figure(f"power_{run}_from_ns", f"{start_ns:.3f}")
+        figure(f"power_{run}_to_ns", f"{end_ns:.3f}")
+        figure(f"power_{run}_memory_count", len(memories))
+        figure(f"power_{run}_tile_copies", len(parts["copies"]))
+        for index, (_, power) in enumerate(parts["copies"]):
+            figure(f"power_{run}_tile{index}_std_mw", f"{power * 1e3:.3f}")
+        figure(f"power_{run}_tiles_std_mw", f"{copies_std * 1e3:.3f}")
+        figure(f"power_{run}_top_std_mw", f"{parts['top'] * 1e3:.3f}")
+        figure(f"power_{run}_clock_mw", f"{parts['clock'] * 1e3:.3f}")
+        figure(f"power_{run}_tiles_clock_mw", f"{parts['clock_copies'] * 1e3:.3f}")
+        figure(f"power_{run}_top_clock_mw", f"{parts['clock_top'] * 1e3:.3f}")
+        figure(f"power_{run}_total_mw", f"{total * 1e3:.3f}")
+        figure(f"power_{run}_pins", parts["pins"])
+        figure(f"power_{run}_annotated_pins", parts["annotated"])
+        figure(f"power_{run}_annotated_pct", f"{100.0 * parts['annotated'] / parts['pins']:.3f}")
+        figure(f"power_{run}_unannotated_ports", parts["unannotated_ports"])
+        figure(f"power_{run}_unannotated_cell_pins", parts["unannotated_cells"])
+        if drivers:
+            figure(f"power_{run}_drivers_without_parasitics", drivers.group(1))
 
         if run == "idle":
             enables = activity.enable_activity(scope, args.top, args.memory, args.memory_enables)
