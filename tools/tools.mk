@@ -5,10 +5,10 @@
 # changing this file and the scripts beside it.
 
 # ----------------------------------------------------------------------------
-# Threads
+# Threads, pinned so that a run repeats its layout exactly
 # ----------------------------------------------------------------------------
-PNR_THREADS     ?= 4
-SIGNOFF_CORES   ?= 4
+PNR_THREADS     ?= 8
+SIGNOFF_CORES   ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
