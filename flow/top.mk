@@ -30,13 +30,18 @@ export TOP_M5_STRAP_WIDTH        ?= 0.12
 export TOP_M5_STRAP_PITCH        ?= 5.4
 export TOP_M6_STRAP_WIDTH        ?= 0.288
 export TOP_M6_STRAP_PITCH        ?= 5.4
-export TOP_M7_STRAP_WIDTH        ?= 0.544
-export TOP_M7_STRAP_PITCH        ?= 10.8
+# The tiles' current runs along their M6 pins to the nearest M7 strap: at a
+# 10.8 um pitch that segment took 7.1 mV of the worst ground drop
+export TOP_M7_STRAP_WIDTH        ?= 0.288
+export TOP_M7_STRAP_PITCH        ?= 5.4
 # M9 reads 0.4 ohm a square: at 1.2 um the far tiles' ground dropped 2.66 %
 export TOP_M8_STRAP_WIDTH        ?= 2.0
 export TOP_M8_STRAP_PITCH        ?= 6.25
 export TOP_M9_STRAP_WIDTH        ?= 2.0
 export TOP_M9_STRAP_PITCH        ?= 6.25
+# Every cut under an M8 strap breaks a stock-class rule. A quarter of the
+# cuts keeps the V7 share of the worst drop near 0.1 mV
+export TOP_M7_M8_CUT_PITCH       ?= 0.156
 
 # ----------------------------------------------------------------------------
 # Placement

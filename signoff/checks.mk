@@ -29,8 +29,8 @@ PARTIAL_MAX_PCT    := 40
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-flat-timing
-own-checks: check-gating check-vt check-reset-x check-scan check-power check-flat-timing
+.PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
+own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -118,6 +118,12 @@ check-power: $(call level_netlist,tsort,$(POWER_STAGE)) $(call level_netlist,tso
 	  $(if $(POWER_SPEF_TOP),--spef-top $(POWER_SPEF_TOP) --spef-block $(POWER_SPEF_TILE) --block-master tsort_tile) \
 	  --work $(CHECKS)/power | tee $(CHECKS)/power.log
 
+# The top's IR counts each tile at the power that its configuration gives the
+# tile macro, which must cover the busiest copy of the full-load workload
+check-tile-power: check-power
+	python3 scripts/check_tile_power.py --log $(CHECKS)/power.log --config signoff/tsort.toml \
+	  --macro tsort_tile | tee $(CHECKS)/tile_power.log
+
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
@@ -168,9 +174,9 @@ define expect_exit
 endef
 
 .PHONY: own-checks-bad check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
-        check-power-bad check-flat-timing-bad check-flat-timing-spef-bad
+        check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
-                check-power-bad check-flat-timing-bad check-flat-timing-spef-bad
+                check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 
 check-gating-bad:
 	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
@@ -202,6 +208,11 @@ check-power-bad: $(BUILD)/tsort/synth/netlist.v $(BUILD)/tsort_tile/synth/netlis
 	sed -f tests/cases/power_entry_gates_open.sed $(word 2,$^) > $(BAD)/tsort_tile_gates_open.v
 	$(call expect_exit,power,1,python3 scripts/check_power.py $(power_options) --netlist $< \
 	  --block $(BAD)/tsort_tile_gates_open.v --work $(BAD)/power)
+
+# A copy drawing more than the configured tile power
+check-tile-power-bad:
+	$(call expect_exit,tile_power,1,python3 scripts/check_tile_power.py \
+	  --log tests/cases/tile_power/tile_over_budget.log --config signoff/tsort.toml --macro tsort_tile)
 
 # The case's block gets a Liberty view at each corner, so that its port
 # budgets count from the top's own register as in the real check

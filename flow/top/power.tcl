@@ -57,7 +57,7 @@ add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
 add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top_grid -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M7 M8} -cut_pitch $::env(TOP_M7_M8_CUT_PITCH)
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
