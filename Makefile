@@ -151,42 +151,8 @@ $(TILE_VIEWS)/tsort_tile_%.lib: $(BUILD)/tsort_tile/layout/$(TILE_VIEW_STAGE).od
 
 $(TILE_LEF): $(call tile_lib,slow)
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both levels,
-# from the final databases, for chip integration
-VIEWS        := $(BUILD)/views
-TOP_VIEWS    := $(BUILD)/tsort/views
-top_lib       = $(TOP_VIEWS)/tsort_$(1).lib
-
-$(TOP_VIEWS)/tsort_views.sdc: $(tsort_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(TOP_VIEWS)/tsort_%.lib: $(BUILD)/tsort/layout/final.odb $(TOP_VIEWS)/tsort_views.sdc flow/top/abstract.tcl
-	LEVEL=tsort SDC=$(TOP_VIEWS)/tsort_views.sdc CORNER=$* IN_DB=$< \
-	OUT_LIB=$@ OUT_LEF=$(if $(filter slow,$*),$(TOP_VIEWS)/tsort.lef) REPORT_DIR=$(BUILD)/tsort/reports \
-	$(tsort_LAYOUT_ENV) $(PNR) -log $(@:.lib=.log) flow/top/abstract.tcl
-
-$(TOP_VIEWS)/tsort.lef: $(call top_lib,slow)
-
-.PHONY: views
-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(call top_lib,$(corner)) $(call tile_lib,$(corner))) \
-       $(TOP_VIEWS)/tsort.lef $(TILE_LEF) $(BUILD)/tsort/layout/final.gds $(BUILD)/tsort_tile/layout/final.gds \
-       $(BUILD)/tsort/layout/final.v $(BUILD)/tsort_tile/layout/final.v
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/tsort/layout/final.gds $(VIEWS)/tsort.gds
-	cp $(BUILD)/tsort_tile/layout/final.gds $(VIEWS)/tsort_tile.gds
-	cp $(TOP_VIEWS)/tsort.lef $(TILE_LEF) $(VIEWS)/
-	cp $(BUILD)/tsort/layout/final.v $(VIEWS)/tsort.v
-	cp $(BUILD)/tsort_tile/layout/final.v $(VIEWS)/tsort_tile.v
-	for corner in $(TILE_VIEW_CORNERS); do \
-	  cp $(TOP_VIEWS)/tsort_$$corner.lib $(TOP_VIEWS)/tsort_$$corner.spef $(VIEWS)/; \
-	  cp $(TILE_VIEWS)/tsort_tile_$$corner.lib $(TILE_VIEWS)/tsort_tile_$$corner.spef $(VIEWS)/; \
-	done
-	cp $(tsort_SDC) $(tsort_SHIFT_SDC) $(VIEWS)/
-	ls $(VIEWS)
+# Hand-off views of both levels
+include views.mk
 
 # Cells of each final layout by the step that added them
 .PHONY: cell-kinds
@@ -322,8 +288,8 @@ $(BUILD)/tsort/layout/final.gds: $(BUILD)/tsort/layout/final.def $(TILE_GDS) scr
 .PHONY: top-picture
 top-picture: $(BUILD)/tsort/layout/final.def scripts/layout_picture.tcl
 	@mkdir -p $(dir $(TOP_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=960 PICTURE_PNG=$(TOP_PICTURE) \
-	EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=960 PICTURE_PNG=$(TOP_PICTURE) PICTURE_STYLE=floorplan \
+	EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # Floorplan and scan targets of the placed tile
 FLOORPLAN_CHECK := scripts/check_floorplan.py
@@ -352,6 +318,8 @@ formal-refill-bad:
 
 # Own checks of the targets that sign-off does not judge
 include signoff/checks.mk
+include doc/power.mk
+include doc/integration.mk
 
 # ============================================================================
 # Continuous integration and sign-off
