@@ -5,7 +5,7 @@ Jolieta-TSORT Design Review
 The plan was reviewed against the requirements by reviewers who had no part in
 it, in three passes: ordinary operation; limits, errors and mode changes; and a
 recomputation of the budgets. A second reading of the plan added R10 to R15.
-R16 to R19 come from the layout's closure runs, where they changed the plan.
+R16 to R20 come from the layout's closure runs, where they changed the plan.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -199,3 +199,13 @@ The findings and their fixes are listed below.
      - M5 straps of 0.216 um with the kit's bar via and a 0.18 um cut pitch
        on the M2 to M5 stacks (Specification, section 8): 9,989 markers.
      - Sign-off drc and ir, run closure-2; ``make drc-summary``.
+   * - R20
+     - Sign-off counted each tile in the top's IR at the power of the tile's
+       own run, 8.6 mW, while the busiest copy draws 10.07 mW in the top's
+       full-load workload. At that power the top's VSS dropped 1.85 %
+       against its 1.8 %, 55 % of it along a tile's M6 supply pin to the
+       nearest M7 strap, 10.8 um apart.
+     - high
+     - The top's configuration counts each tile at 10.1 mW; M7 straps of
+       0.288 um at 5.4 um halve the pin segments (Specification, section 8).
+     - ``make check-tile-power``; sign-off ir, runs top-grid-1 and release-1.

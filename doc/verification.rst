@@ -32,6 +32,10 @@ scan         chains that shift a pattern through  ``LEVEL_scan_chains_passed``  
 power        idle over full-load power            ``power_idle_pct``                    <= 15 %
              partial over full-load power         ``power_partial_pct``                 <= 40 %
              memory enables active at idle        ``power_idle_memory_enables_active``  0
+tile-power   busiest tile copy at full load       the check's PASS or FAIL line         <= the tile
+                                                                                        power that
+                                                                                        the top's IR
+                                                                                        counts
 flat-timing  worst setup slack at SS              ``flat_worst_setup_ps``               >= 0
              worst hold slack at SS and FF        ``flat_worst_hold_ps``                >= 0
              loaded drivers without parasitics    ``flat_LABEL_unannotated_drivers``    0
@@ -46,9 +50,9 @@ netlist used for all eight copies.
 2. Running the checks
 =====================
 
-``make -k own-checks`` runs all six, and ``make check-NAME`` runs one
+``make -k own-checks`` runs all seven, and ``make check-NAME`` runs one
 (``check-gating``, ``check-vt``, ``check-reset-x``, ``check-scan``,
-``check-power``, ``check-flat-timing``). The per-level checks also have a
+``check-power``, ``check-tile-power``, ``check-flat-timing``). The per-level checks also have a
 target for each level, such as ``check-scan-tsort_tile``. Logs and work files
 are kept under ``build/checks``.
 
@@ -135,6 +139,12 @@ of every memory must stay low, with no toggle and no unknown value.
 Without extracted parasitics the analysis counts pin loads only, so the
 figures are estimates. The memory's Liberty view is typical only and has
 leakage alone, which is one more reason to keep its power apart.
+
+The top's sign-off counts each tile in its power and IR drop at the figure
+that ``signoff/tsort.toml`` gives the tile macro, not at the tile's own run,
+which drives the tile less than the top's full-load workload does. The
+tile-power check reads every tile copy's standard-cell power in the
+full-load run and fails when the busiest copy exceeds that figure.
 
 3.6 Flat timing
 ---------------
@@ -246,6 +256,8 @@ Target                          Bad input                                   Expe
                                 test enable is tied low, one cut            chain 2 broken
 ``check-power-bad``             the tile netlist with its tile and entry    idle and partial over       1
                                 clock gates held open (a sed script)        their limits
+``check-tile-power-bad``        a power log whose second tile copy draws    10.95 mW over the           1
+                                10.95 mW                                    configured 10.1 mW
 ``check-flat-timing-bad``       an input register and two copies of a       setup missed at SS          1
                                 block with a long path
 ``check-flat-timing-spef-bad``  the same copies on a clock that they meet,  drivers and copy pins       1
