@@ -201,3 +201,43 @@ clocks. A dash means that the run did not reach that figure.
      - clean build of 8d7667c with the tile's new grid, beside the locked
        limits; SIGNOFF PASS at both levels; stock-class markers 9,989 and
        156,342
+   * - power-1
+     - own check, both levels
+     - --
+     - --
+     - --
+     - --
+     - --
+     - closure-2's final layouts at TT; standard cells 90.49 mW at full
+       load, idle 7.40 %, partial 30.90 %; busiest tile copy 10.07 mW
+       against 8.60 mW in the tile's own run; 4 minutes
+   * - mbist-1
+     - bench, RTL and both netlists
+     - --
+     - --
+     - --
+     - --
+     - --
+     - MBIST passes fault-free and flags the stuck cell and mask bits on the
+       RTL, synthesized and final netlists of closure-2; one test 1,419
+       cycles, 1.774 us at 800 MHz
+   * - views-1
+     - hand-off views, both levels
+     - +48.9 (views)
+     - 0
+     - +10.4 (views)
+     - --
+     - --
+     - closure-2 layouts of 8d7667c; 12 stand-alone SDC files within
+       0.005 ps of the committed constraints; read-back PASS in all 12
+       sessions; pins agree (766 and 132)
+   * - top-grid-1
+     - sign-off slack, ir, drc
+     - +15.3 / +45.3 / +38.8
+     - 0
+     - +1.0 / +1.1 / +2.9 (FF)
+     - --
+     - 0
+     - trials A, B, C of the top's grid; closure-2's top drops 1.85 % VSS
+       with each tile at its full-load 10.07 mW; trial C (M7 0.288 um at
+       5.4 um) 1.52 % and 1.46 %
