@@ -338,14 +338,26 @@ FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE
                 POWER_SPEF_TOP=$(BUILD)/signoff/tsort/parasitics/TT.spef \
                 POWER_SPEF_TILE=$(BUILD)/signoff/tsort_tile/parasitics/TT.spef
 .PHONY: signoff signoff-tile signoff-top
-# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+# The release bars take a run of their own, which compares its figures with
+# that record, in its own folder so that the recorded run's reports stay.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= $(BUILD)/signoff
 signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(BUILD)/signoff/tsort_tile
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(SIGNOFF_OUT)/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort.toml --out $(BUILD)/signoff/tsort
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort.toml --out $(SIGNOFF_OUT)/tsort
+
+.PHONY: signoff-release handoff
+signoff-release:
+	$(MAKE) signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
+
+# The hand-off views and their checks, the power report, the integration
+# tables and the pictures, after make signoff; RUN and COMMIT name the build
+handoff: views
+	$(MAKE) -k check-views power-report integration-tables top-picture tile-picture
 
 
 .PHONY: versions clean
