@@ -47,7 +47,7 @@ runs before ``make views``.
 2. Outline and pins
 ===================
 
-The die of run closure-2 is 480.06 x 158.22 um, with its origin at the lower
+The die of run release-1 is 480.06 x 158.22 um, with its origin at the lower
 left corner and the block in R0. The enqueue pins lie on the west edge and
 the dequeue pins on the east edge, in groups with group 0 at the north end.
 The clock, reset and mode pins sit in the middle of the west edge. The
@@ -129,18 +129,18 @@ cancels. The chip's registers on port paths therefore see the budgets as
 stated when their clock arrives together with the block's port registers,
 that is, by the mean arrival below after the clock reaches the block's pin.
 Sign-off keeps every port register within 5 % of the period of this mean.
-The mean arrivals of run closure-2 in the functional mode, over 1,384 port
+The mean arrivals of run release-1 in the functional mode, over 1,384 port
 registers on ``clk`` and 53 on ``hclk``, are listed below.
 
 =====  ======  =================  ======================================
 Clock  Corner  Mean arrival (ps)  Largest offset of a port register (ps)
 =====  ======  =================  ======================================
-clk    SS      410.4              29.0
-clk    TT      315.2              35.1
-clk    FF      261.9              37.0
-hclk   SS      90.0               0.6
-hclk   TT      64.6               0.9
-hclk   FF      50.7               1.2
+clk    SS      423.4              19.8
+clk    TT      323.9              19.1
+clk    FF      268.0              19.2
+hclk   SS      93.8               3.4
+hclk   TT      67.0               2.5
+hclk   FF      52.2               1.9
 =====  ======  =================  ======================================
 
 4.2 Budgets
@@ -229,7 +229,7 @@ Layer   Width (um)  Pitch (um)  Use
 M9      2.0         6.25        fed by the bumps, a VDD and VSS pair centred
                                 under each bump column
 M8      2.0         6.25        a VDD and VSS pair centred under each bump row
-M7      0.544       10.8        down to the tiles' M6 supply pins
+M7      0.288       5.4         down to the tiles' M6 supply pins
 M6      0.288       5.4         spine and margins only, never over a tile
 M5      0.12        5.4         spine rails up to M6, at 2.7 over each memory
 M1, M2  0.018       per row     rails of the spine's standard cells
@@ -248,8 +248,9 @@ Bumps of the chip's grid whose pads lie outside the die are not used.
 
 .. include:: bumps.rst
 
-At the 95.5 mW of the full-load workload at TT (run closure-2) each rail
-carries about 136 mA at 0.7 V, some 9 mA for each of its 15 bumps.
+At the 107.6 mW that sign-off counts for the full-load workload at TT (run
+release-1, each tile at 10.1 mW and each memory at 2 mW) each rail carries
+about 154 mA at 0.7 V, some 10 mA for each of its 15 bumps.
 
 6.3 IR drop
 -----------
@@ -259,19 +260,23 @@ power, which is 2.4 % at full-load power. The tile and top drops add, so
 the budget gives 0.6 % to the tile and 1.8 % to the top (Jolieta-TSORT
 Specification, section 8). Both are counted from ideal supplies at the M9
 feed points, so the drop in the package, the bumps and the chip's metal
-above M9 lies outside this budget. The drops that run closure-2 measured at
-full load are listed below.
+above M9 lies outside this budget. The drops that run release-1 measured at
+full load are listed below. The top's drop counts each tile at 10.1 mW, the
+busiest copy of the top's full-load workload, while the tile's own drop is
+taken at the 8.6 mW of the tile's own run.
 
 =====  ===============  ===========  ===========
 Level  Share of budget  VDD          VSS
 =====  ===============  ===========  ===========
 tile   0.6 %            0.22 %       0.26 %
-top    1.8 %            1.10 %       1.59 %
-sum    2.4 %            1.32 %       1.85 %
+top    1.8 %            1.52 %       1.47 %
+sum    2.4 %            1.74 %       1.73 %
 =====  ===============  ===========  ===========
 
-At 1.25 times the full-load power the worse rail, VSS, would drop 2.31 % of
-the 3 %. The top's worst VSS point lies over tile ``g_group[3].u_tile``.
+Scaled linearly to 1.25 times the full-load power, the worse rail would drop
+about 2.2 % of the 3 % (Jolieta-TSORT Power, section 4). The top's worst
+points lie over tile ``g_group[4].u_tile`` (VDD) and ``g_group[3].u_tile``
+(VSS).
 
 7. Routing
 ==========

@@ -227,20 +227,28 @@ tile   M5     0.216        1.35        bar vias span the strap; feeds the band
 tile   M6     0.288        5.4         supply pins for the top, outside the band
 top    M5     0.120        5.4         spine rails up to M6
 top    M6     0.288        5.4         spine and margins only
-top    M7     0.544        10.8        down to the tiles' M6 pins
+top    M7     0.288        5.4         down to the tiles' M6 pins, half their span
 top    M8     2.0          6.25        at 1.2 um the far tiles' VSS dropped 2.66 %
 top    M9     2.0          6.25        M9 reads 0.4 ohm a square
 =====  =====  ===========  ==========  ===========================================
 
-With these straps the top dropped 1.10 % (VDD) and 1.59 % (VSS) of its
-1.8 %, and the tile 0.22 % and 0.26 % of its 0.6 % (run closure-2, at
-95.5 mW). On the worst VSS path more than half of the top's
-drop lies in the tile's own M6 supply pin and a third in M8; the straps from
-M7 up take 4.8 mV of the 12.6 mV budget (run top-signoff-2). The tile's M5
-straps are 0.216 um wide, where the kit's bar via joins M4 to M5 across the
-whole strap. Wider straps took rows of cuts narrower than their metal, which
-break the deck's rules that a via be as wide as its metal (V2.M3.AUX.2,
-V4.M5.AUX.2) at every cut.
+The top's sign-off counts each tile at 10.1 mW, the busiest copy of the
+top's full-load workload (10.07 mW), not at the 8.6 mW of the tile's own
+run, and each memory at 2 mW. With these straps the top dropped 1.52 % (VDD)
+and 1.47 % (VSS) of its 1.8 % at 107.6 mW, and the tile 0.22 % and 0.26 % of
+its 0.6 % at its own 8.6 mW (run release-1). The tile's current enters the
+top's grid along its M6 supply pins and runs to the nearest M7 strap of its
+net. At a 10.8 um M7 pitch that segment held 7.1 mV of a 12.9 mV worst drop,
+and at 5.4 um it holds 3.4 mV of 10.3 mV (run top-grid-1). The M7 straps are
+0.288 um wide and take about as many M7 tracks as 0.544 um straps at twice
+the pitch. The V7 cuts under the M8 straps stand at a 0.156 um pitch, a
+quarter of the count at 0.078 um, since every cut under a wider strap breaks
+V7.M8.AUX.2; they take about 0.1 mV. The tile's M5 straps are 0.216 um wide,
+where the kit's bar via joins M4 to M5 across the whole strap. Wider straps
+took rows of cuts narrower than their metal, which break the deck's rules
+that a via be as wide as its metal (V2.M3.AUX.2, V4.M5.AUX.2) at every cut.
+The top's M5 straps stay at 0.12 um: at 0.216 um they cost the spine 44 ps
+of setup (run top-grid-1).
 
 9. Timing budget
 ================

@@ -1,14 +1,16 @@
-============================================================
-mbist-1: the memory self-test on the netlists of closure-2
-============================================================
+===================================================
+mbist-1: the memory self-test on the final netlists
+===================================================
 
 Sign-off's bench runs ``test=mbist`` on the RTL of ``tsort``, and its
 gate-level check runs the same test on the synthesized and the final
 netlist, each from four start states of the registers (all ones and three
 random seeds). The logs of run closure-2 (commit 8d7667c) were read for this
-record. The length of one test was counted from the MBIST controller's RTL
-and then measured in the RTL bench with a probe on the controller's busy
-flag.
+record. The logs of run release-1 (commit fcb50c1, the top's final netlist
+of release 1.0) hold the same MBIST, cycle and verdict lines in every run of
+both netlists and of the RTL. The length of one test was counted from the
+MBIST controller's RTL and then measured in the RTL bench with a probe on
+the controller's busy flag.
 
 Sequence
 ========

@@ -11,19 +11,19 @@ tsort,bench_partial_power_from_ns,622.5
 tsort,bench_partial_power_to_ns,3122.5
 tsort,bench_power_from_ns,622.5
 tsort,bench_power_to_ns,3122.5
-tsort,cell_area_um2,5254.38
+tsort,cell_area_um2,5219.32
 tsort,core_area_um2,75955.1
 tsort,die_area_um2,75955.1
 tsort,excepted_endpoints,348
 tsort,exceptions,16
-tsort,hold_slack_ns,0.003945
+tsort,hold_slack_ns,0.00289
 tsort,max_delays_ns,11.25
 tsort,period_ns,1.25
-tsort,power_mw,95.5057
-tsort,setup_slack_ns,0.059458
+tsort,power_mw,107.59
+tsort,setup_slack_ns,0.038754
 tsort,synth_cells,23847
 tsort,timed_endpoints,25186
-tsort,wire_length_um,401874
+tsort,wire_length_um,402120
 tsort_tile,bench_cycles,3141
 tsort_tile,bench_gtags_per_s,6.4
 tsort_tile,bench_idle_power_from_ns,103.75
