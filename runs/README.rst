@@ -241,3 +241,14 @@ clocks. A dash means that the run did not reach that figure.
      - trials A, B, C of the top's grid; closure-2's top drops 1.85 % VSS
        with each tile at its full-load 10.07 mW; trial C (M7 0.288 um at
        5.4 um) 1.52 % and 1.46 %
+   * - release-1
+     - sign-off, both levels
+     - +75.2 / +38.8
+     - 0
+     - +3.7 / +2.9 (FF)
+     - 0
+     - 0
+     - clean build of fcb50c1, release 1.0; SIGNOFF PASS at both levels,
+       every own check passed; flat +38.1 / +2.9 ps; IR top 1.52 % and
+       1.47 % with each tile at 10.1 mW; stock-class markers 9,989 and
+       78,732; 80 minutes
