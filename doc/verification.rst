@@ -339,7 +339,7 @@ sequence proof found one at step 3 and the step proof in a single state. A
 proof that ends undecided, or a script that cannot apply its mutation,
 exits with 2 and fails both targets.
 
-At the tile, the mutation check of runs tile-route-3, closure-1 and closure-2 caught 29
+At the tile, the mutation check of runs tile-route-3, closure-1, closure-2 and release-1 caught 29
 of 30 mutants and 19 of 20 in the control draw, and passed. The two
 survivors both force the enable of an entry's clock gate (``rtl/tile_entry.sv``
 line 46: ``insert & left_valid`` and ``pop & valid`` stuck at 1). The entry
