@@ -8,7 +8,8 @@ measure: the share of gated flops, the SLVT share, unknown control outputs
 after reset, the scan chains, the idle and partial-load power, and timing
 across the hierarchy. Each reads the netlists, DEF files or databases of the
 flow, prints every figure on a line of its own as ``FIGURE name value`` and
-ends with a ``PASS`` or ``FAIL`` line.
+ends with a ``PASS`` or ``FAIL`` line. One more check runs the RTL bench with
+a checker of the entry clock gates and reports in the same way.
 
 A script exits with 0 when its target holds and with 1 on a violation. It
 exits with 2 when it cannot run, for example on a missing file, a netlist
@@ -21,40 +22,47 @@ without the expected rows. A check that cannot run never passes.
 The checks, their figures and their limits are listed below. The limits are
 set once, in ``signoff/checks.mk``.
 
-===========  ===================================  ====================================  ==========
-Check        Measures                             Figure                                Limit
-===========  ===================================  ====================================  ==========
-gating       flops clocked through a clock gate   ``LEVEL_gated_flops_pct``             >= 90 %
-vt           SLVT cells among standard cells      ``LEVEL_slvt_pct``                    <= 25 %
-reset-x      control outputs unknown after reset  ``LEVEL_reset_x_unknown_cycles``      0
-scan         chains that shift a pattern through  ``LEVEL_scan_chains_passed``          all chains
-             longest chain                        ``LEVEL_scan_longest_chain``          <= 1,024
-power        idle over full-load power            ``power_idle_pct``                    <= 15 %
-             partial over full-load power         ``power_partial_pct``                 <= 40 %
-             memory enables active at idle        ``power_idle_memory_enables_active``  0
-tile-power   busiest tile copy at full load       the check's PASS or FAIL line         <= the tile
-                                                                                        power that
-                                                                                        the top's IR
-                                                                                        counts
-flat-timing  worst setup slack at SS              ``flat_worst_setup_ps``               >= 0
-             worst hold slack at SS and FF        ``flat_worst_hold_ps``                >= 0
-             loaded drivers without parasitics    ``flat_LABEL_unannotated_drivers``    0
-             drivers with parasitics in part      ``flat_LABEL_partial_drivers``        0
-             copy pins with no inner parasitics   ``flat_LABEL_bare_boundary_pins``     0
-===========  ===================================  ====================================  ==========
+============  ===================================  ====================================  ==========
+Check         Measures                             Figure                                Limit
+============  ===================================  ====================================  ==========
+gating        flops clocked through a clock gate   ``LEVEL_gated_flops_pct``             >= 90 %
+vt            SLVT cells among standard cells      ``LEVEL_slvt_pct``                    <= 25 %
+reset-x       control outputs unknown after reset  ``LEVEL_reset_x_unknown_cycles``      0
+scan          chains that shift a pattern through  ``LEVEL_scan_chains_passed``          all chains
+              longest chain                        ``LEVEL_scan_longest_chain``          <= 1,024
+power         idle over full-load power            ``power_idle_pct``                    <= 15 %
+              partial over full-load power         ``power_partial_pct``                 <= 40 %
+              memory enables active at idle        ``power_idle_memory_enables_active``  0
+tile-power    busiest tile copy at full load       the check's PASS or FAIL line         <= the tile
+                                                                                         power that
+                                                                                         the top's IR
+                                                                                         counts
+flat-timing   worst setup slack at SS              ``flat_worst_setup_ps``               >= 0
+              worst hold slack at SS and FF        ``flat_worst_hold_ps``                >= 0
+              loaded drivers without parasitics    ``flat_LABEL_unannotated_drivers``    0
+              drivers with parasitics in part      ``flat_LABEL_partial_drivers``        0
+              copy pins with no inner parasitics   ``flat_LABEL_bare_boundary_pins``     0
+entry-gating  gated clock edges in empty entries   ``entry_gating_RUN_violations``       0
+              behind an empty neighbour
+              judged cycles with an insert or pop  ``entry_gating_RUN_busy_cycles``      > 0
+============  ===================================  ====================================  ==========
 
 Gating, SLVT share, reset and scan are judged for each level on its own
 netlist. Power and flat timing take both levels together, with the tile's
-netlist used for all eight copies.
+netlist used for all eight copies. Entry gating is judged on the RTL, in the
+bench's workload, partial and random (seed 1) runs, and ``RUN`` names the
+run (``workload``, ``partial``, ``random1``). The limit on judged cycles
+applies to runs in which the tiles insert.
 
 2. Running the checks
 =====================
 
-``make -k own-checks`` runs all seven, and ``make check-NAME`` runs one
+``make -k own-checks`` runs all eight, and ``make check-NAME`` runs one
 (``check-gating``, ``check-vt``, ``check-reset-x``, ``check-scan``,
-``check-power``, ``check-tile-power``, ``check-flat-timing``). The per-level checks also have a
-target for each level, such as ``check-scan-tsort_tile``. Logs and work files
-are kept under ``build/checks``.
+``check-power``, ``check-tile-power``, ``check-flat-timing``,
+``check-entry-gating``). The per-level checks also have a target for each
+level, such as ``check-scan-tsort_tile``. Logs and work files are kept under
+``build/checks``.
 
 Each check reads the stage given by the variable below. A layout stage uses
 the netlist that ``scripts/write_netlist.tcl`` writes from its database.
@@ -237,6 +245,42 @@ leaves ``g_group[5].u_tile/u_spill.out_data[18]`` for
 the mean over every register instead, the same inputs give 9.8 ps of hold at
 SS (from ``deq_ready[6]``) and 303.8 ps of setup at FF.
 
+3.7 Entry clock gating
+----------------------
+
+The entry gates stop empty entries (Jolieta-TSORT Specification, section
+10). The array fills from the head, so an insertion lands in an occupied
+entry or in the first empty one, and only these may take a clock edge. The
+rule checked is therefore the following. Outside reset and scan shift, an
+entry that is empty before and after a cycle, and whose neighbour towards
+the head is empty too, takes no edge of its gated clock and keeps its data.
+
+The checker ``tests/gating/tile_gating_check.sv`` is bound to every entry of
+the eight tiles and samples at the falling edges of the tile clock, as the
+bench does. It counts the judged cycles, the judged cycles with an insertion
+or a pop, in which a gate that opens too often would show, and the
+violations. A run fails on any violation, and also when the tiles inserted
+but no judged cycle had an insertion or a pop. A run that ends without
+``BENCH PASS`` or without the checker's verdict cannot be judged, and the
+check then exits with 2. The idle run is left out, because the tile gate stops every
+empty tile and nothing is judged.
+
+The bench is built from the bench files of ``designs/tsort.json``, the
+memory model and the cell models of ``tb/models``. The sign-off command
+refuses a bench that binds into the design, and its mutation check builds
+the tile flat, where a bound checker attaches to nothing. The checker is
+therefore kept out of the design's bench list.
+
+One run of ``make check-entry-gating`` gave the figures below and took 10 s.
+
+========  =============  =====================  ==========
+Run       Judged cycles  With an insert or pop  Violations
+========  =============  =====================  ==========
+workload  176,896        172,832                0
+partial   43,456         42,440                 0
+random1   2,190,903      1,350,903              0
+========  =============  =====================  ==========
+
 4. Bad inputs
 =============
 
@@ -262,6 +306,9 @@ Target                          Bad input                                   Expe
                                 block with a long path
 ``check-flat-timing-spef-bad``  the same copies on a clock that they meet,  drivers and copy pins       1
                                 with the second copy's SPEF left out        without parasitics
+``check-entry-gating-bad``      a copy of the RTL with one enable term of   every judged cycle of the   1
+                                the entry gate held at 1, once for each of  workload run a violation
+                                the two surviving tile mutants
 ==============================  ==========================================  ==========================  ======
 
 The flat-timing case has a clock buffer inside its block, and its targets
@@ -270,6 +317,10 @@ reference step chooses the top's input register as in the real check. The
 reference step's refusal was seen once on a copy of the case's SDC without
 an ``at_mean_arrival`` call, and once on a reference pin that the flat
 netlist lacks.
+
+The entry-gating target makes its inputs with ``sed`` on copies of ``rtl/``
+and cannot run when the edit leaves ``tile_entry.sv`` unchanged. Besides its
+exit status, it needs a nonzero violation count in the check's figures.
 
 The memory enable test of the power check has no bad input of its own. A
 netlist that enables a memory at idle also fails the bench's own idle check,
@@ -346,6 +397,13 @@ line 46: ``insert & left_valid`` and ``pop & valid`` stuck at 1). The entry
 registers hold their value through their own next-state logic, so a gate
 that opens too often changes only the data of an entry that is empty and
 stays empty, which no output shows while the entry is invalid, and the
-power. No bench case kills them, and they are not proved equivalent, since
-the empty entry's data does differ. They stand as a known weakness of the
-bench: it does not check that the entry gates stay closed.
+power. They are not proved equivalent, since the empty entry's data does
+differ. The sign-off command's mutation check still counts them as
+survivors, because its bench may watch the ports only, where the two differ
+from the design in nothing but clock activity.
+
+The own check ``check-entry-gating`` (section 3.7) catches both. In
+``make check-entry-gating-bad`` each mutant failed the workload run, with
+all of its 176,896 judged cycles violations. Run by hand on all nine bench
+runs, each mutant failed 8 of 9 with the same count of violations as judged
+cycles. The idle run judged nothing and passed.

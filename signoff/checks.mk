@@ -30,7 +30,8 @@ PARTIAL_MAX_PCT    := 40
 # Checks
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
-own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
+own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing \
+            check-entry-gating
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -57,6 +58,44 @@ $(VT_TARGETS): check-vt-%: $$(call vt_input,$$*)
 	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $*,--def $<) \
 	  --liberty $(KIT_LIBS_TYP) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
 	  --level $* --max-pct $(SLVT_MAX_PCT) | tee $(CHECKS)/vt_$*.log
+
+# ----------------------------------------------------------------------------
+# Entry clock gating
+# ----------------------------------------------------------------------------
+# The RTL bench runs with a checker bound to every tile entry. Sign-off refuses
+# a bound checker in its bench, and its mutants build the tile flat, so the
+# check runs the bench itself.
+ENTRY_GATING_CHECK := tests/gating/tile_gating_check.sv
+ENTRY_GATING_CELLS := $(addprefix tb/models/,AO22x1_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv)
+ENTRY_GATING_RUNS  := workload:+test=workload partial:+test=partial random1:+test=random:+seed=1
+# The netlist options pin the simulator's threads, and the RTL has no timing
+# checks for them to leave out
+ENTRY_GATING_SIM   := $(SIM) $(SIM_NETLIST)
+
+# $(1) RTL folder, $(2) work folder, $(3) runs as NAME:PLUSARG:PLUSARG..
+entry_gating = ( set +e; mkdir -p $(2); \
+  { python3 scripts/design_files.py designs/tsort.json --bench | sed 's|^rtl/|$(1)/|' && \
+    printf '%s\n' $(MEMORY_MODELS) $(ENTRY_GATING_CELLS) $(ENTRY_GATING_CHECK); } > $(2)/files.f || \
+    { echo "CHECK ERROR: no file list for the bench"; exit 2; }; \
+  failed=0; \
+  for run in $(3); do \
+    name=$${run%%:*}; log=$(2)/$$name.log; \
+    $(ENTRY_GATING_SIM) -f $(2)/files.f --top tsort_tb $$(tr : ' ' <<< $${run\#*:}) > $$log 2>&1; status=$$?; \
+    sed -n "s/^FIGURE entry_gating_/FIGURE entry_gating_$${name}_/p" $$log; \
+    grep -m 3 "ENTRY-GATING violation" $$log | cut -c1-240; \
+    if grep -q '^ENTRY-GATING FAIL' $$log; then \
+      echo "$$name: $$(grep -m 1 '^ENTRY-GATING FAIL' $$log | cut -d' ' -f3-)"; failed=$$((failed + 1)); \
+    elif ! grep -q '^ENTRY-GATING PASS' $$log || ! grep -q '^BENCH PASS' $$log || [ $$status -ne 0 ]; then \
+      tail -n 5 $$log; echo "CHECK ERROR: run $$name did not finish with a passing bench (exit $$status); see $$log"; exit 2; \
+    fi; \
+  done; \
+  if [ $$failed -ne 0 ]; then echo "FAIL: $$failed of $(words $(3)) runs broke the entry gating rule"; exit 1; fi; \
+  echo "PASS: no empty tile entry took a gated clock edge in $(words $(3)) runs" )
+
+.PHONY: check-entry-gating
+check-entry-gating: $(ENTRY_GATING_CHECK)
+	@mkdir -p $(CHECKS)
+	@$(call entry_gating,rtl,$(CHECKS)/entry_gating,$(ENTRY_GATING_RUNS)) | tee $(CHECKS)/entry_gating.log
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -176,11 +215,31 @@ endef
 .PHONY: own-checks-bad check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
         check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
-                check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
+                check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
+                check-entry-gating-bad
 
 check-gating-bad:
 	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
 	  --top gating_case --liberty $(KIT_LIBS_TYP) --min-pct $(GATED_MIN_PCT))
+
+# The two tile mutants that survive sign-off, each an enable term of the entry
+# gate held at 1 in a copy of the RTL
+ENTRY_GATING_MUTANTS    := insert pop
+ENTRY_GATING_TERM_insert = insert & left_valid
+ENTRY_GATING_TERM_pop    = pop & valid
+ENTRY_GATING_BAD        := $(addprefix check-entry-gating-bad-,$(ENTRY_GATING_MUTANTS))
+.PHONY: check-entry-gating-bad $(ENTRY_GATING_BAD)
+check-entry-gating-bad: $(ENTRY_GATING_BAD)
+
+$(ENTRY_GATING_BAD): check-entry-gating-bad-%: $(ENTRY_GATING_CHECK)
+	@rm -rf $(BAD)/entry_gating_$* $(BAD)/entry_gating_$*_work
+	@mkdir -p $(BAD) && cp -r rtl $(BAD)/entry_gating_$*
+	sed -i "46s/($(ENTRY_GATING_TERM_$*))/1'b1/" $(BAD)/entry_gating_$*/tile_entry.sv
+	@if cmp -s rtl/tile_entry.sv $(BAD)/entry_gating_$*/tile_entry.sv; then \
+	  echo "entry_gating_$*: the mutation changed nothing in tile_entry.sv"; exit 2; fi
+	$(call expect_exit,entry_gating_$*,1,$(call entry_gating,$(BAD)/entry_gating_$*,$(BAD)/entry_gating_$*_work,workload:+test=workload))
+	@grep -q '^FIGURE entry_gating_workload_violations [1-9]' $(BAD)/entry_gating_$*.log || \
+	  { echo "entry_gating_$*: no violation reported"; exit 1; }
 
 check-vt-bad:
 	$(call expect_exit,vt,1,python3 scripts/check_vt.py --netlist tests/cases/vt_slvt_heavy.v --top vt_case \
