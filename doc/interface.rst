@@ -310,7 +310,8 @@ Address        Name            Type  Reset       Fields
 0x00C          MBIST_CONTROL   WO    --          [0] write 1 to start; reads as 0
 0x010          MBIST_STATUS    RO    0           [0] busy, [1] done, [15:8] fail of each memory
 0x040 + 4n     TILE_STATUS n   RO    0           [7:0] array count, [15:8] slots 0 to 7 in use,
-                                                 [16] refill or re-bin running, [17] enq_ready
+                                                 [16] refill or re-bin running, [17] enq_ready,
+                                                 [18] SLOT_STALL (release 1.1; reads 0 in 1.0)
 0x060 + 4n     VIRTUAL_TIME n  RO    0           [19:0] V
 0x080 + 4n     ENQ_COUNT n     RO    0           accepted entries, modulo 2^32
 0x0A0 + 4n     DEQ_COUNT n     RO    0           dequeued entries, modulo 2^32
@@ -318,6 +319,22 @@ Address        Name            Type  Reset       Fields
 =============  ==============  ====  ==========  ====================================================
 
 Unused bits read as 0. ``MBIST_CONTROL`` reads as 0 and is writable.
+
+``SLOT_STALL`` (``TILE_STATUS n`` bit 18) is a sticky flag of group ``n``. It
+tells a group that was stalled because a slot was full from one stalled by a
+refill, a disabled tile or MBIST, which ``enq_ready`` alone cannot show.
+
+- It is set by each ``clk`` cycle in which ``enq_ready[n]`` is low because of
+  the full-slot condition of section 5 alone. A cycle in which any other
+  cause of section 5 (core reset, tile disabled, refill, re-bin or the drain
+  before one, MBIST) also holds ``enq_ready[n]`` low does not set it.
+- The flag is set at the rising edge that ends the first such cycle. When
+  ``enq_ready[n]`` is first seen low at edge ``k`` because of a full slot,
+  ``SLOT_STALL`` reads 1 from edge ``k + 1`` on, one cycle after
+  ``enq_ready[n]`` fell.
+- It is cleared by a read of ``TILE_STATUS n``, at the edge at which the core
+  performs the read. Reads of other registers and of other groups' status
+  leave it as it is.
 
 7.3 Access conflicts
 --------------------
@@ -331,6 +348,9 @@ Unused bits read as 0. ``MBIST_CONTROL`` reads as 0 and is writable.
   next re-base.
 - Register reads and counter updates in the same cycle: the read returns the
   value before the update.
+- A read of ``TILE_STATUS n`` in a cycle that sets ``SLOT_STALL`` of group
+  ``n``: the read returns the value before the update, and the set wins, so
+  the flag reads 1 afterwards and no stall is lost.
 
 8. Memory self-test
 ===================
@@ -400,6 +420,11 @@ request only after it has seen the request low.
   acknowledged it before the reset, else answered with ERROR and dropped.
 - Register port reset alone: the access is abandoned on the bus. The core may
   have performed it once; a write is never performed twice.
+
+``SLOT_STALL`` is cleared by a core reset and left as it is by a register port
+reset alone. A ``TILE_STATUS`` read that the core performs and the bus then
+abandons, because of a register port reset, clears the flag without
+delivering it.
 
 9.4 Minimum reset length
 ------------------------
