@@ -303,12 +303,14 @@ check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
 
 # Testbench, design rules and mutants on the RTL
-.PHONY: bench bench-tile bench-top
-bench: bench-top bench-tile
+.PHONY: bench bench-tile bench-top bench-eco
+bench: bench-top bench-tile bench-eco
 bench-top:
 	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort.bench
 bench-tile:
 	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tsort_tile.bench
+bench-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) signoff/$(ECO).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(ECO).bench
 
 # The surviving refill mutant proved equal, and the same proof failing on a
 # window load that never fires
@@ -328,7 +330,7 @@ include doc/integration.mk
 # Continuous integration and sign-off
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
-CI_BENCH_STEPS ?= bench-top bench-tile formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad
+CI_BENCH_STEPS ?= bench-top bench-tile bench-eco formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad
 CI_FLOW_STEPS  ?= synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
 
 .PHONY: ci
@@ -340,22 +342,25 @@ ci:
 FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE=final POWER_STAGE=final \
                 POWER_SPEF_TOP=$(BUILD)/signoff/tsort/parasitics/TT.spef \
                 POWER_SPEF_TILE=$(BUILD)/signoff/tsort_tile/parasitics/TT.spef
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-eco
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 # The release bars take a run of their own, which compares its figures with
 # that record, in its own folder so that the recorded run's reports stay.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top signoff-eco
 	$(MAKE) -k own-checks $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(SIGNOFF_OUT)/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort.toml --out $(SIGNOFF_OUT)/tsort
+signoff-eco: signoff-top $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds \
+             $(ECO_BUILD)/layout/final.v
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(ECO).toml --out $(SIGNOFF_OUT)/$(ECO)
 
 .PHONY: signoff-release handoff
 signoff-release:
-	$(MAKE) signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
+	$(MAKE) signoff-tile signoff-top signoff-eco SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
 
 # The hand-off views and their checks, the power report, the integration
 # tables and the pictures, after make signoff; RUN and COMMIT name the build

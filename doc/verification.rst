@@ -48,8 +48,11 @@ entry-gating  gated clock edges in empty entries   ``entry_gating_RUN_violations
 ============  ===================================  ====================================  ==========
 
 Gating, SLVT share, reset and scan are judged for each level on its own
-netlist. Power and flat timing take both levels together, with the tile's
-netlist used for all eight copies. Entry gating is judged on the RTL, in the
+netlist, and for the top of ECO 1 (level ``tsort_eco1``) on its netlist.
+Power and flat timing take both levels together, with the tile's netlist
+used for all eight copies, once with the released top and once with the
+ECO's top (``check-tile-power-eco``, ``check-flat-timing-eco``, which also
+run the power check on the ECO's top with its patched bench). Entry gating is judged on the RTL, in the
 bench's workload, partial and random (seed 1) runs, and ``RUN`` names the
 run (``workload``, ``partial``, ``random1``). The limit on judged cycles
 applies to runs in which the tiles insert.

@@ -6,7 +6,7 @@
 # failure does not hide the others.
 
 CHECKS          := $(BUILD)/checks
-CHECK_LEVELS    := tsort_tile tsort
+CHECK_LEVELS    := tsort_tile tsort tsort_eco1
 CELL_MODELS     := $(KIT_DIR)/verilog/stdcell
 MEMORY_MODELS   := tb/models/tsort_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
 MACROS          := tsort_tile fakeregfile_128x64
@@ -14,8 +14,10 @@ MACROS          := tsort_tile fakeregfile_128x64
 # Netlist of a level at a stage: synth, or a layout stage with its .v rule
 level_netlist   = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(2).v)
 
-# A level's blocks, each with the netlist of the same stage
-level_blocks    = $(if $(filter tsort,$(1)),$(call level_netlist,tsort_tile,$(2)))
+# A level's blocks, each with the netlist of the same stage. The ECO's level
+# is the top module with its own netlist.
+level_blocks    = $(if $(filter tsort tsort_eco1,$(1)),$(call level_netlist,tsort_tile,$(2)))
+level_top       = $(if $(filter tsort_eco1,$(1)),tsort,$(1))
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -31,7 +33,7 @@ PARTIAL_MAX_PCT    := 40
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing \
-            check-entry-gating
+            check-tile-power-eco check-flat-timing-eco check-entry-gating
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -47,7 +49,7 @@ check-vt: $(VT_TARGETS)
 
 $(GATING_TARGETS): check-gating-%: $$(call level_netlist,$$*,$$(GATING_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_gating.py --netlist $< --top $* --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
+	python3 scripts/check_gating.py --netlist $< --top $(call level_top,$*) --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
 	  --level $* --min-pct $(GATED_MIN_PCT) | tee $(CHECKS)/gating_$*.log
 
 # A layout stage is counted from its DEF, which also lists the physical cells
@@ -55,7 +57,7 @@ vt_input = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUIL
 
 $(VT_TARGETS): check-vt-%: $$(call vt_input,$$*)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $*,--def $<) \
+	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $(call level_top,$*),--def $<) \
 	  --liberty $(KIT_LIBS_TYP) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
 	  --level $* --max-pct $(SLVT_MAX_PCT) | tee $(CHECKS)/vt_$*.log
 
@@ -107,11 +109,11 @@ RESET_X_TARGETS := $(addprefix check-reset-x-,$(CHECK_LEVELS))
 check-reset-x: $(RESET_X_TARGETS)
 
 $(RESET_X_TARGETS): check-reset-x-%: $$(call level_netlist,$$*,$$(RESET_X_STAGE)) \
-                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$*_reset_tb.sv
+                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$(call level_top,$$*)_reset_tb.sv
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_reset_x.py --sim "$(SIM) $(SIM_NETLIST)" --level $* \
 	  --netlist $(filter %.v,$^) --models $(MEMORY_MODELS) \
-	  --harness tests/reset_x/$*_reset_tb.sv --harness-top $*_reset_tb \
+	  --harness tests/reset_x/$(call level_top,$*)_reset_tb.sv --harness-top $(call level_top,$*)_reset_tb \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS)/reset_x_$* | tee $(CHECKS)/reset_x_$*.log
 
 # ----------------------------------------------------------------------------
@@ -126,7 +128,7 @@ check-scan: $(SCAN_TARGETS)
 
 $(SCAN_TARGETS): check-scan-%: $$(call level_netlist,$$*,$$(SCAN_STAGE)) $$(call level_blocks,$$*,$$(SCAN_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $* \
+	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $(call level_top,$*) \
 	  $(if $(word 2,$^),--block tsort_tile=$(word 2,$^)) \
 	  --macro $(addprefix fakeregfile_128x64=,$(MEMORY_MODELS)) --liberty $(KIT_LIBS_TYP) \
 	  --cell-models $(CELL_MODELS) --clock $($*_CLOCKS) --hold scan_en=1 test_mode=1 \
@@ -141,7 +143,10 @@ $(SCAN_TARGETS): check-scan-%: $$(call level_netlist,$$*,$$(SCAN_STAGE)) $$(call
 POWER_STAGE     ?= synth
 POWER_SPEF_TOP  ?=
 POWER_SPEF_TILE ?=
-POWER_BENCH     := rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv
+POWER_LEVEL     ?= tsort
+POWER_NAME      ?= power
+POWER_SOURCES   ?=
+POWER_BENCH      = $(addprefix $(POWER_SOURCES),rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv)
 
 power_options = --sim "$(SIM) $(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" --pnr "$(PNR)" \
   --top tsort --models $(MEMORY_MODELS) --bench $(POWER_BENCH) --bench-top tsort_tb \
@@ -151,17 +156,26 @@ power_options = --sim "$(SIM) $(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" --pnr
   --idle-max-pct $(IDLE_MAX_PCT) --partial-max-pct $(PARTIAL_MAX_PCT) \
   --memory fakeregfile_128x64 --memory-enables ren_in wen_in
 
-check-power: $(call level_netlist,tsort,$(POWER_STAGE)) $(call level_netlist,tsort_tile,$(POWER_STAGE))
+check-power: $(call level_netlist,$(POWER_LEVEL),$(POWER_STAGE)) $(call level_netlist,tsort_tile,$(POWER_STAGE))
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_power.py $(power_options) --netlist $< --block $(word 2,$^) \
 	  $(if $(POWER_SPEF_TOP),--spef-top $(POWER_SPEF_TOP) --spef-block $(POWER_SPEF_TILE) --block-master tsort_tile) \
-	  --work $(CHECKS)/power | tee $(CHECKS)/power.log
+	  --work $(CHECKS)/$(POWER_NAME) | tee $(CHECKS)/$(POWER_NAME).log
 
 # The top's IR counts each tile at the power that its configuration gives the
 # tile macro, which must cover the busiest copy of the full-load workload
 check-tile-power: check-power
-	python3 scripts/check_tile_power.py --log $(CHECKS)/power.log --config signoff/tsort.toml \
-	  --macro tsort_tile | tee $(CHECKS)/tile_power.log
+	python3 scripts/check_tile_power.py --log $(CHECKS)/$(POWER_NAME).log --config signoff/$(POWER_LEVEL).toml \
+	  --macro tsort_tile | tee $(CHECKS)/tile_$(POWER_NAME).log
+
+# The ECO's top on its own parasitics, with the patched bench
+ECO_POWER = POWER_LEVEL=$(ECO) POWER_NAME=power_eco POWER_SOURCES=$(ECO_SRC)/ \
+            $(if $(POWER_SPEF_TOP),POWER_SPEF_TOP=$(BUILD)/signoff/$(ECO)/parasitics/TT.spef)
+.PHONY: check-power-eco check-tile-power-eco
+check-power-eco: $(ECO_SRC)/applied
+	$(MAKE) check-power $(ECO_POWER)
+check-tile-power-eco: $(ECO_SRC)/applied
+	$(MAKE) check-tile-power $(ECO_POWER)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -169,10 +183,12 @@ check-tile-power: check-power
 # The final netlists with sign-off's extracted parasitics, or the database of
 # an earlier stage of both levels with parasitics estimated from it
 FLAT_STAGE         ?= final
-FLAT_TOP_NETLIST   ?= $(BUILD)/tsort/layout/final.v
+FLAT_TOP_LEVEL     ?= tsort
+FLAT_NAME          ?= flat_timing
+FLAT_TOP_NETLIST   ?= $(BUILD)/$(FLAT_TOP_LEVEL)/layout/final.v
 FLAT_BLOCK_NETLIST ?= $(BUILD)/tsort_tile/layout/final.v
-FLAT_SPEF_SLOW     ?= $(BUILD)/signoff/tsort/parasitics/SS.spef $(BUILD)/signoff/tsort_tile/parasitics/SS.spef
-FLAT_SPEF_FAST     ?= $(BUILD)/signoff/tsort/parasitics/FF.spef $(BUILD)/signoff/tsort_tile/parasitics/FF.spef
+FLAT_SPEF_SLOW     ?= $(BUILD)/signoff/$(FLAT_TOP_LEVEL)/parasitics/SS.spef $(BUILD)/signoff/tsort_tile/parasitics/SS.spef
+FLAT_SPEF_FAST     ?= $(BUILD)/signoff/$(FLAT_TOP_LEVEL)/parasitics/FF.spef $(BUILD)/signoff/tsort_tile/parasitics/FF.spef
 
 flat_inputs = $(if $(filter final,$(FLAT_STAGE)), \
   --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_BLOCK_NETLIST) \
@@ -186,14 +202,19 @@ flat_inputs = $(if $(filter final,$(FLAT_STAGE)), \
 check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST), \
                    $(BUILD)/tsort/layout/$(FLAT_STAGE).odb $(BUILD)/tsort_tile/layout/$(FLAT_STAGE).odb)
 	@mkdir -p $(CHECKS)
-	@$(if $(filter final,$(FLAT_STAGE)),for pair in "$(FLAT_TOP_NETLIST) tsort" "$(FLAT_BLOCK_NETLIST) tsort_tile"; do \
+	@$(if $(filter final,$(FLAT_STAGE)),for pair in "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LEVEL)" "$(FLAT_BLOCK_NETLIST) tsort_tile"; do \
 	  set -- $$pair; if [ $(BUILD)/$$2/layout/final.odb -nt $$1 ]; then \
 	  echo "CHECK ERROR: $$1 is older than $(BUILD)/$$2/layout/final.odb; make $(BUILD)/$$2/layout/final.v"; \
 	  exit 2; fi; done)
 	python3 scripts/check_flat_timing.py --pnr "$(PNR)" --top tsort --block tsort_tile $(flat_inputs) \
 	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) --macro-libs $(KIT_SRAM_LIB) \
 	  --views $(call tile_lib,slow) $(call tile_lib,fast) \
-	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.log
+	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/$(FLAT_NAME) | tee $(CHECKS)/$(FLAT_NAME).log
+
+# The ECO's top with the released tiles
+.PHONY: check-flat-timing-eco
+check-flat-timing-eco:
+	$(MAKE) check-flat-timing FLAT_TOP_LEVEL=$(ECO) FLAT_NAME=flat_timing_eco
 
 # ============================================================================
 # Bad inputs
