@@ -8,6 +8,10 @@ VIEWS          := $(BUILD)/views
 VIEWS_WORK     := $(BUILD)/views-work
 VIEWS_CHECK    := $(VIEWS_WORK)/check
 VIEW_LEVELS    := tsort tsort_tile
+# The top's views come from the ECO's layout, which release 1.1 hands over;
+# VIEW_TOP_SOURCE=tsort gives release 1.0's
+VIEW_TOP_SOURCE ?= $(ECO)
+view_source     = $(if $(filter tsort,$(1)),$(VIEW_TOP_SOURCE),$(1))
 VIEW_MODES     := func shift
 VIEW_CORNERS   := $(TILE_VIEW_CORNERS)
 
@@ -50,7 +54,7 @@ view_readback_libs_tsort_tile :=
 # $(1) level, $(2) mode or corner, $(3) corner
 view_libs   = $(KIT_LIBS_$(view_kit_$(2))) $(call view_macro_libs_$(1),$(2))
 view_sdc    = $(if $(filter func,$(2)),$($(1)_SDC),$($(1)_SHIFT_SDC))
-view_spef   = $(VIEW_PARASITICS)/$(1)/parasitics/$(view_spef_$(2)).spef
+view_spef   = $(VIEW_PARASITICS)/$(call view_source,$(1))/parasitics/$(view_spef_$(2)).spef
 handoff_sdc = $(VIEWS)/$(1)_$(2)_$(3).sdc
 
 HANDOFF_SDCS := $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES), \
@@ -66,11 +70,11 @@ views: $(VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Layout, netlist and the tile's views
 # ----------------------------------------------------------------------------
-$(VIEWS)/%.gds: $(BUILD)/%/layout/final.gds
+$(VIEWS)/%.gds: $(BUILD)/$$(call view_source,%)/layout/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/%.v: $(BUILD)/%/layout/final.v
+$(VIEWS)/%.v: $(BUILD)/$$(call view_source,%)/layout/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -98,7 +102,8 @@ $(VIEWS_WORK)/tsort_views.sdc: $(tsort_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEW_LIBS): $(VIEWS)/tsort_%.lib: $(BUILD)/tsort/layout/final.odb $(VIEWS_WORK)/tsort_views.sdc flow/top/abstract.tcl
+$(TOP_VIEW_LIBS): $(VIEWS)/tsort_%.lib: $(BUILD)/$(VIEW_TOP_SOURCE)/layout/final.odb $(VIEWS_WORK)/tsort_views.sdc \
+                                       flow/top/abstract.tcl
 	@mkdir -p $(@D)
 	LEVEL=tsort SDC=$(VIEWS_WORK)/tsort_views.sdc CORNER=$* IN_DB=$< \
 	OUT_LIB=$@ OUT_LEF=$(if $(filter slow,$*),$(VIEWS)/tsort.lef) REPORT_DIR=$(VIEWS_WORK) \
@@ -118,7 +123,7 @@ $(VIEWS)/tsort.lef: $(VIEWS)/tsort_slow.lib ;
 # nets that the layout lacks stops the rule.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rule
-$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/layout/final.def $(call view_sdc,$(1),$(2)) \
+$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(call view_source,$(1))/layout/final.def $(call view_sdc,$(1),$(2)) \
     $(call view_spef,$(1),$(3)) $(call view_libs,$(1),$(3)) scripts/write_handoff_sdc.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	@echo "stand-alone SDC $$@ from $(call view_sdc,$(1),$(2)) and $(call view_spef,$(1),$(3))"

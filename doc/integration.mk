@@ -2,14 +2,15 @@
 # integration.mk : generated tables of the integration notes
 # ============================================================================
 # The tables read the final layouts and the scan check logs of one build, and
-# RUN names the run that made it (make integration-tables RUN=closure-2).
+# RUN names the run that made it (make integration-tables RUN=closure-2). The
+# top is the one that the hand-off views take; the ECO keeps the grid and bumps.
 # Their inputs are no prerequisites, so that a table never rebuilds a layout.
 
-INTEGRATION_DEF   ?= $(BUILD)/tsort/layout/final.def
+INTEGRATION_DEF   ?= $(BUILD)/$(VIEW_TOP_SOURCE)/layout/final.def
 INTEGRATION_BUMPS ?= $(BUILD)/tsort/reports/bumps.txt
-SCAN_LOG_TOP      ?= $(CHECKS)/scan_tsort.log
+SCAN_LOG_TOP      ?= $(CHECKS)/scan_$(VIEW_TOP_SOURCE).log
 SCAN_LOG_TILE     ?= $(CHECKS)/scan_tsort_tile.log
-SCAN_FILES_TOP    ?= $(CHECKS)/scan_tsort/files.f
+SCAN_FILES_TOP    ?= $(CHECKS)/scan_$(VIEW_TOP_SOURCE)/files.f
 RUN               ?=
 
 integration_run = $(if $(strip $(RUN)),,$(error name the run that made the build: make $@ RUN=NAME))

@@ -4,15 +4,16 @@
 # The power check runs on the final netlists with sign-off's typical-corner
 # parasitics. Its log, both levels' sign-off reports and the specification's
 # IR budget then give doc/power.rst. RUN and COMMIT name the build, as in
-# make power-report RUN=closure-2 COMMIT=8d7667c.
+# make power-report RUN=closure-2 COMMIT=8d7667c. The top is the one that the
+# hand-off views take (VIEW_TOP_SOURCE), with its patched bench.
 
 POWER_REPORT           := doc/power.rst
 POWER_REPORT_WORK      ?= $(BUILD)/checks-power
-POWER_REPORT_TOP       := $(call level_netlist,tsort,final)
+POWER_REPORT_TOP       := $(call level_netlist,$(VIEW_TOP_SOURCE),final)
 POWER_REPORT_TILE      := $(call level_netlist,tsort_tile,final)
-POWER_REPORT_SPEF_TOP  ?= $(BUILD)/signoff/tsort/parasitics/TT.spef
+POWER_REPORT_SPEF_TOP  ?= $(BUILD)/signoff/$(VIEW_TOP_SOURCE)/parasitics/TT.spef
 POWER_REPORT_SPEF_TILE ?= $(BUILD)/signoff/tsort_tile/parasitics/TT.spef
-POWER_REPORT_SIGNOFF   := $(BUILD)/signoff/tsort_tile/report.json $(BUILD)/signoff/tsort/report.json
+POWER_REPORT_SIGNOFF   := $(BUILD)/signoff/tsort_tile/report.json $(BUILD)/signoff/$(VIEW_TOP_SOURCE)/report.json
 RUN                    ?=
 COMMIT                 ?=
 
@@ -20,12 +21,13 @@ COMMIT                 ?=
 # checked here rather than listed as prerequisites. The table is written on
 # a missed target too, and make then ends with the check's status.
 .PHONY: power-report
+power-report: POWER_SOURCES = $(if $(filter $(ECO),$(VIEW_TOP_SOURCE)),$(ECO_SRC)/)
 power-report:
 	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then echo "power-report: give RUN=NAME COMMIT=HASH"; exit 2; fi
 	@for file in $(POWER_REPORT_TOP) $(POWER_REPORT_TILE) $(POWER_REPORT_SPEF_TOP) $(POWER_REPORT_SPEF_TILE) \
 	  $(POWER_REPORT_SIGNOFF); do \
 	  if [ ! -f $$file ]; then echo "power-report: missing $$file"; exit 2; fi; done
-	@for pair in "$(POWER_REPORT_TOP) tsort" "$(POWER_REPORT_TILE) tsort_tile"; do \
+	@for pair in "$(POWER_REPORT_TOP) $(VIEW_TOP_SOURCE)" "$(POWER_REPORT_TILE) tsort_tile"; do \
 	  set -- $$pair; if [ $(BUILD)/$$2/layout/final.odb -nt $$1 ]; then \
 	  echo "power-report: $$1 is older than $(BUILD)/$$2/layout/final.odb; make $$1"; exit 2; fi; done
 	@mkdir -p $(POWER_REPORT_WORK)
