@@ -2,10 +2,11 @@
 Jolieta-TSORT Design Review
 =============================
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it, in three passes: ordinary operation; limits, errors and mode changes; and a
-recomputation of the budgets. A second reading of the plan added R10 to R15.
+The plan was checked against the requirements in three passes: ordinary
+operation; limits, errors and mode changes; and a recomputation of the
+budgets. A second reading of the plan added R10 to R15.
 R16 to R20 come from the layout's closure runs, where they changed the plan.
+R21 to R25 are the hazards of ECO 1, the slot-stall flag of release 1.1.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -209,3 +210,48 @@ The findings and their fixes are listed below.
      - The top's configuration counts each tile at 10.1 mW; M7 straps of
        0.288 um at 5.4 um halve the pin segments (Specification, section 8).
      - ``make check-tile-power``; sign-off ir, runs top-grid-1 and release-1.
+   * - R21
+     - A ``TILE_STATUS n`` read in the cycle that sets ``SLOT_STALL``. If the
+       read's clear won, a stall that no read reported would be lost.
+     - high
+     - The read returns the value before the update and the set wins
+       (Interface Specification, section 7.3).
+     - Bench: ``test=slot_stall`` (stalls of one and two cycles swept over 16
+       cycles against a read; no stall lost, flag set one cycle after
+       ``enq_ready`` falls); a copy whose clear wins fails it.
+   * - R22
+     - A reset of one domain. The flag lies in the core domain, so a register
+       port reset alone must keep it, and a core reset alone must clear it,
+       with the first read after either reset correct.
+     - medium
+     - The flag and its cause register take the lane's core reset only
+       (Interface Specification, section 9.3).
+     - Bench: ``test=slot_stall`` (core reset, then a read at the release
+       edge; register port reset, a read one edge early refused and a read
+       at the release edge returning the flag); ``test=resets``.
+   * - R23
+     - A ``TILE_STATUS`` read that the core performs and the bus abandons at a
+       register port reset clears the flag without delivering it.
+     - low
+     - None; the loss is stated in the Interface Specification, section 9.3.
+     - Not tested: the ports cannot show whether the core performed the read.
+   * - R24
+     - The ECO's flops must be scan flops on a chain of their own clock, and
+       their clock gate must open in shift, or scan loses coverage of the
+       flag and the chains break.
+     - medium
+     - Each lane's two flops are scan flops inserted in the chain ahead of
+       the lane's ``enq_ready`` flop, on its clock leaf and scan enable; the
+       gate's test enable is ``scan_en``.
+     - ``check-scan`` on the ECO's final netlist (every chain shifts);
+       ``check-gating``; sign-off frozen (clock tree changes listed).
+   * - R25
+     - A stall by a refill, a re-bin, a disabled tile or MBIST, alone or
+       beside a full slot, must not set the flag, although ``enq_ready`` is
+       low.
+     - medium
+     - The other causes are kept in a register as ``enq_ready`` saw them, one
+       cycle old, and only a low ``enq_ready`` with all of them clear sets
+       the flag.
+     - Bench: ``test=slot_stall`` (rotation, slot 0 refill, slot 7 jump,
+       disabled tile, MBIST); a copy that a refill stall sets fails it.
