@@ -30,12 +30,12 @@ reason = "ECO 1 removes the response bit's dead logic and hangs each lane's stal
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# The patch adds 108 cells (16 scan flops, 8 clock gates, 84 logic cells),
-# removes 11 and touches 231 nets. Repair may add two buffers a patch cell and
+# The patch adds 110 cells (16 scan flops, 8 clock gates, 86 logic cells),
+# removes 11 and touches 235 nets. Repair may add two buffers a patch cell and
 # route four nets a patch net; no released cell may move or change size.
 [[goal]]
 figure = "cells_added"
-max    = 324
+max    = 330
 
 [[goal]]
 figure = "cells_removed"
@@ -51,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 924
+max    = 940
 
 # ----------------------------------------------------------------------------
 # Modes
