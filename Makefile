@@ -288,8 +288,9 @@ $(BUILD)/tsort/layout/final.gds: $(BUILD)/tsort/layout/final.def $(TILE_GDS) scr
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) \
 	  --cells $(KIT_CELL_GDS) $(TILE_GDS) --allow-empty fakeregfile_128x64 --top tsort --out $@
 
+# The picture shows the top that the hand-off views take
 .PHONY: top-picture
-top-picture: $(BUILD)/tsort/layout/final.def scripts/layout_picture.tcl
+top-picture: $(BUILD)/$(VIEW_TOP_SOURCE)/layout/final.def scripts/layout_picture.tcl
 	@mkdir -p $(dir $(TOP_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=960 PICTURE_PNG=$(TOP_PICTURE) PICTURE_STYLE=floorplan \
 	EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -352,7 +352,17 @@ Run                         Contents
 ``test=mbist``              MBIST passing, and failing on a stuck cell and a stuck mask bit
 ``test=resets``             each reset alone and both at minimum length, swept over a
                             register transfer, in mid-traffic and with full arrays
+``test=slot_stall``         ECO 1 only: ``SLOT_STALL`` set by a full slot and held, not set
+                            by a refill, a re-bin, a disabled tile or MBIST, cleared by a
+                            read, a stall of one and two cycles swept against a read, and
+                            the first read after each reset
 ==========================  ================================================================
+
+The patched bench of ECO 1 (``eco/eco1/bench.patch``) adds ``test=slot_stall``
+and lets the random runs' status reads show bit 18 only after ``enq_ready``
+was low for that group. Copies of the patched RTL whose read never clears the
+flag, whose refill stall sets it, or whose clear wins over a set fail
+``test=slot_stall`` (161, 5 and 1 failed checks).
 
 6. Mutants
 ==========
