@@ -191,6 +191,11 @@ The block expects the following at enqueue.
   is low in reset, while the group's tile is disabled in ``TILE_ENABLE``,
   during a refill, re-bin or the drain before one, during MBIST, and while a
   slot of the group holds 27 entries or more (section 5).
+- From release 1.1, ``TILE_STATUS n`` bit 18 (``SLOT_STALL``) tells the
+  driver whether group ``n`` has been stalled by a full slot since its
+  status was last read. It is sticky and cleared by the read, and a stall by
+  a refill, a disabled tile or MBIST alone does not set it (section 7.2).
+  Release 1.0 reads the bit as 0.
 - Order is exact while every tag enqueued to a group since it was last empty
   lies in one window of ``2^19 - W`` tags, ``W`` being the bin width. Beyond
   it the order is free, but no entry is lost or duplicated (section 2.3).
