@@ -49,6 +49,9 @@ tsort_LAYOUT_ENV     := EXTRA_LIBS_SLOW="$(KIT_SRAM_LIB) $(call tile_lib,slow)" 
                         EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" ESTIMATE_RULES=$(TOP_ESTIMATE_RULES)
 tsort_LAYOUT_INPUTS  := $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner))) $(TILE_LEF)
 
+# The functional ECO on the released top, a level of its own (eco/eco.mk)
+ECO                  := tsort_eco1
+
 # Stages of the layout flow, in order
 tsort_tile_STAGES    := $(TILE_STAGES)
 tsort_STAGES         := $(TOP_STAGES)

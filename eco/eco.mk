@@ -5,7 +5,6 @@
 # a patched copy in the build folder, and its layout starts from the
 # released top's final database.
 
-ECO          := tsort_eco1
 ECO_PATCHES  := eco/eco1
 ECO_BUILD    := $(BUILD)/$(ECO)
 ECO_SRC      := $(ECO_BUILD)/src
@@ -104,10 +103,10 @@ eco-final: $(ECO_BUILD)/layout/final.odb
 # ----------------------------------------------------------------------------
 $(ECO_BUILD)/layout/final.def: $(ECO_BUILD)/layout/final.odb ;
 
-$(ECO_BUILD)/layout/final.gds: $(ECO_BUILD)/layout/final.def $(TILE_GDS) scripts/merge_gds.py
+$(ECO_BUILD)/layout/final.gds: $(ECO_BUILD)/layout/final.def $(BUILD)/tsort_tile/layout/final.gds scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --technology $(KIT_LAYER_MAP) \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) \
-	  --cells $(KIT_CELL_GDS) $(TILE_GDS) --allow-empty fakeregfile_128x64 --top tsort --out $@
+	  --cells $(KIT_CELL_GDS) $(BUILD)/tsort_tile/layout/final.gds --allow-empty fakeregfile_128x64 --top tsort --out $@
 
 .PHONY: eco-layout
 eco-layout: $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds $(ECO_BUILD)/layout/final.v
