@@ -27,7 +27,7 @@ pin-table:
 scan-table:
 	$(integration_run)
 	python3 scripts/scan_table.py --run $(RUN) --log $(SCAN_LOG_TOP) --files $(SCAN_FILES_TOP) \
-	  --block tsort_tile=$(SCAN_LOG_TILE) \
+	  --level $(VIEW_TOP_SOURCE) --block tsort_tile=$(SCAN_LOG_TILE) \
 	  --def $(INTEGRATION_DEF) --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) --out doc/scan_chains.rst
 
 # ----------------------------------------------------------------------------
