@@ -15,7 +15,10 @@ needs to place, supply, time and test it.
 ========
 
 ``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. They are listed below.
+into ``build/views/``. From release 1.1 the top's views (``tsort*``) are
+those of ECO 1's top, which keeps release 1.0's ports, pins and outline;
+``make views VIEW_TOP_SOURCE=tsort`` gives release 1.0's. They are listed
+below.
 
 ===========  =============================================  ====================
 View         File                                           Level
@@ -47,8 +50,9 @@ runs before ``make views``.
 2. Outline and pins
 ===================
 
-The die of run release-1 is 480.06 x 158.22 um, with its origin at the lower
-left corner and the block in R0. The enqueue pins lie on the west edge and
+The die of run release-1.1 (ECO 1's top, the outline of release 1.0) is
+480.06 x 158.22 um, with its origin at the lower left corner and the block
+in R0. The enqueue pins lie on the west edge and
 the dequeue pins on the east edge, in groups with group 0 at the north end.
 The clock, reset and mode pins sit in the middle of the west edge. The
 register port lies on the north edge over the middle channel, and the scan
@@ -129,15 +133,16 @@ cancels. The chip's registers on port paths therefore see the budgets as
 stated when their clock arrives together with the block's port registers,
 that is, by the mean arrival below after the clock reaches the block's pin.
 Sign-off keeps every port register within 5 % of the period of this mean.
-The mean arrivals of run release-1 in the functional mode, over 1,384 port
-registers on ``clk`` and 53 on ``hclk``, are listed below.
+The mean arrivals of run release-1.1 (ECO 1's top) in the functional mode,
+over 1,384 port registers on ``clk`` and 53 on ``hclk``, are listed below.
+Release 1.0's top had them 0.3 to 0.4 ps earlier on ``clk``.
 
 =====  ======  =================  ======================================
 Clock  Corner  Mean arrival (ps)  Largest offset of a port register (ps)
 =====  ======  =================  ======================================
-clk    SS      423.4              19.8
-clk    TT      323.9              19.1
-clk    FF      268.0              19.2
+clk    SS      423.7              19.8
+clk    TT      324.3              19.9
+clk    FF      268.3              20.5
 hclk   SS      93.8               3.4
 hclk   TT      67.0               2.5
 hclk   FF      52.2               1.9
@@ -254,7 +259,7 @@ Bumps of the chip's grid whose pads lie outside the die are not used.
 .. include:: bumps.rst
 
 At the 107.6 mW that sign-off counts for the full-load workload at TT (run
-release-1, each tile at 10.1 mW and each memory at 2 mW) each rail carries
+release-1.1, each tile at 10.1 mW and each memory at 2 mW) each rail carries
 about 154 mA at 0.7 V, some 10 mA for each of its 15 bumps.
 
 6.3 IR drop
@@ -265,8 +270,9 @@ power, which is 2.4 % at full-load power. The tile and top drops add, so
 the budget gives 0.6 % to the tile and 1.8 % to the top (Jolieta-TSORT
 Specification, section 8). Both are counted from ideal supplies at the M9
 feed points, so the drop in the package, the bumps and the chip's metal
-above M9 lies outside this budget. The drops that run release-1 measured at
-full load are listed below. The top's drop counts each tile at 10.1 mW, the
+above M9 lies outside this budget. The drops that run release-1.1 measured
+at full load on ECO 1's top, the same as release 1.0's to 0.01 %, are
+listed below. The top's drop counts each tile at 10.1 mW, the
 busiest copy of the top's full-load workload, while the tile's own drop is
 taken at the 8.6 mW of the tile's own run.
 
