@@ -252,3 +252,25 @@ clocks. A dash means that the run did not reach that figure.
        every own check passed; flat +38.1 / +2.9 ps; IR top 1.52 % and
        1.47 % with each tile at 10.1 mW; stock-class markers 9,989 and
        78,732; 80 minutes
+   * - eco1-1
+     - ECO on the routed top
+     - +14.7
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - ECO 1 (slot-stall flag) on release 1.0's top: 110 patch cells and
+       140 repair buffers added, 11 removed, none moved or resized, 750
+       nets rerouted; setup -176.6 ps after the edits, +7.0 after repair
+       (flow); sign-off figures from release-1.1
+   * - release-1.1
+     - sign-off, three levels
+     - +75.2 / +38.8 / +14.7
+     - 0
+     - +3.7 / +2.9 / +2.9 (FF)
+     - 0
+     - 0
+     - clean build of e349b11, release 1.1: the tile, release 1.0's top and
+       the ECO's top, SIGNOFF PASS at all three, every own check passed;
+       flat +14.9 / +2.9 ps on the ECO's top; stock-class markers 9,989,
+       78,732 and 79,198; 119 minutes
