@@ -273,6 +273,45 @@ is in the array. In a slot-0 refill and a rotation the hold spans exactly those
 cycles. In a slot-7 jump the last insertion is known only once the slot has
 been read, so the hold lasts until the read of slot 7 and its write-backs end.
 
+6.4 Entry registers
+-------------------
+
+The array is a row of ``ENTRIES`` registers, entry 0 the head. Each holds an
+occupied bit and a 32-bit entry in the format of section 2.1. Entries 0 to
+``count - 1`` are occupied, in dequeue order, and the others are empty. The
+entry bits of an empty entry follow the rules below as well. ``head_data``
+shows entry 0's entry bits in every cycle, whether ``head_valid`` is high or
+low. ``out_data`` and ``out_pushed`` hold their values from one ``out_valid``
+cycle to the next. A reset clears every occupied bit, the threshold, the
+credits and ``out_valid``, and leaves the entry bits, ``out_data`` and
+``out_pushed`` as they are. These are undefined until first written.
+
+At an edge, let ``m`` be the occupied count before it, ``N`` the entry whose
+insertion acts at that edge (section 6.2), and ``p`` the place of ``N``: the
+first occupied entry whose key is above the key of ``N``, or ``m`` if there is
+none. Equal keys therefore keep their enqueue order. A diverted ``N`` (section
+4.2) moves through the array as an insertion does, but the register that
+takes it stays empty. The registers change as follows.
+
+- Insertion without a pop: entries ``p + 1`` to ``m`` take the register of
+  their left neighbour and entry ``p`` takes ``N``. Entries above ``m`` are
+  left alone. With the array full, the largest of the ``ENTRIES + 1`` entries
+  leaves on ``out_*`` (a push-out) in place of entering entry ``ENTRIES``. A
+  diverted ``N`` has ``p = m``, so it lands in the first empty entry and leaves
+  it empty with ``N``'s entry bits. With the array full it lands nowhere.
+- Pop without an insertion: entries 0 to ``m - 1`` take the register of their
+  right neighbour. Entry ``ENTRIES - 1`` takes an empty register whose entry
+  bits read ``0x80000000`` on ``head_data`` (the most negative key, queue 0).
+- Pop and insertion: entries 0 to ``p - 2`` take the register of their right
+  neighbour and entry ``max(p - 1, 0)`` takes ``N``. A diverted ``N`` thus
+  lands in the first entry that is empty after the edge.
+- Every other entry keeps its register. In particular an entry that is empty
+  before and after an edge keeps its entry bits, except the first empty entry
+  on a diverted insertion, because the entry gates (Jolieta-TSORT
+  Specification, section 10) give an empty entry no clock edge. ``head_data``
+  of an empty array therefore shows the entry bits that the pops carried to
+  the head.
+
 7. Register port
 ================
 
