@@ -219,7 +219,8 @@ keeps dequeuing, and keeps refilling, until it is empty.
 ---------
 
 The hardened tile ``tsort_tile`` has the ports below, all on the long edge
-facing the spine. Every input is registered inside the tile before use.
+facing the spine. Every input but ``rst_n`` is registered inside the tile
+before use.
 
 ================  =====  ================================================================
 Port              Dir    Function
@@ -252,7 +253,7 @@ An input sampled at edge ``E`` acts as follows.
 - ``ins_valid``: the entry is inserted at ``E+1``, or leaves on ``out_*`` at
   ``E+1``. ``count`` shows the result at ``E+1``.
 - ``spill_clear``: the threshold is clear for the decision on any insertion
-  sampled at ``E`` or later.
+  sampled at ``E`` or later. A push-out at ``E+1`` sets it again.
 - ``head_hold``: no pop in the cycle from ``E`` to ``E+1``.
 - ``head_credit``: the credit can be spent in the cycle from ``E+1`` to
   ``E+2``.
@@ -282,9 +283,10 @@ occupied bit and a 32-bit entry in the format of section 2.1. Entries 0 to
 entry bits of an empty entry follow the rules below as well. ``head_data``
 shows entry 0's entry bits in every cycle, whether ``head_valid`` is high or
 low. ``out_data`` and ``out_pushed`` hold their values from one ``out_valid``
-cycle to the next. A reset clears every occupied bit, the threshold, the
-credits and ``out_valid``, and leaves the entry bits, ``out_data`` and
-``out_pushed`` as they are. These are undefined until first written.
+cycle to the next. A reset clears every occupied bit, the threshold and
+``out_valid``, restores the credits (section 6.2), and leaves the entry bits,
+``out_data`` and ``out_pushed`` as they are. These are undefined until first
+written.
 
 At an edge, let ``m`` be the occupied count before it, ``N`` the entry whose
 insertion acts at that edge (section 6.2), and ``p`` the place of ``N``: the

@@ -49,6 +49,17 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
+# Stand-alone bench
+# ----------------------------------------------------------------------------
+# The tile on its own, with every entry register modelled, so that head_data
+# is checked while head_valid is low too (Interface Specification, section
+# 6.4). Sign-off runs it in the coverage and mutation checks.
+[[extra_bench]]
+top      = "tsort_tile_tb"
+files    = ["tb/tsort_tile_tb.sv"]
+plusargs = ["+test=sweep", "+test=random +seed=1", "+test=random +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The top's bench runs around the tile, with the bin memory as its own model.
