@@ -312,9 +312,21 @@ bench: bench-top bench-tile bench-eco
 bench-top:
 	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort.bench
 bench-tile:
-	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tsort_tile.bench
+	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort_tile.bench
 bench-eco: $(ECO_SRC)/applied
 	$(SIGNOFF) signoff/$(ECO).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(ECO).bench
+
+# The tile's stand-alone bench, which sign-off runs in its coverage and
+# mutation checks only, run by the simulator on the RTL
+TILE_BENCH     := tb/tsort_tile_tb.sv
+TILE_BENCH_TOP := tsort_tile_tb
+# Sign-off models the kit's clock gate itself; the simulator takes the bench's
+TILE_BENCH_CELLS := tb/models/ICGx1_ASAP7_75t_R.sv
+tile_bench      = SIM="$(SIM)" python3 scripts/extra_bench.py signoff/tsort_tile.toml $(TILE_BENCH_TOP) \
+                    --models $(TILE_BENCH_CELLS) --rtl $(1) --work $(2)
+.PHONY: bench-tile-alone
+bench-tile-alone: $(TILE_BENCH)
+	$(call tile_bench,rtl,$(BUILD)/tile_bench)
 
 # The surviving refill mutant proved equal, and the same proof failing on a
 # window load that never fires
@@ -334,8 +346,9 @@ include doc/integration.mk
 # Continuous integration and sign-off
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
-CI_BENCH_STEPS ?= bench-top bench-tile bench-eco formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad
-CI_FLOW_STEPS  ?= synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
+CI_BENCH_STEPS ?= bench-top bench-eco formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad \
+                  bench-tile-alone bench-tile-alone-bad
+CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
 
 .PHONY: ci
 ci:

@@ -262,6 +262,20 @@ $(ENTRY_GATING_BAD): check-entry-gating-bad-%: $(ENTRY_GATING_CHECK)
 	@grep -q '^FIGURE entry_gating_workload_violations [1-9]' $(BAD)/entry_gating_$*.log || \
 	  { echo "entry_gating_$*: no violation reported"; exit 1; }
 
+# The tile's stand-alone bench on the same two copies, where head_data of an
+# emptied array must show the empty entries' wrong edges
+TILE_BENCH_BAD := $(addprefix bench-tile-alone-bad-,$(ENTRY_GATING_MUTANTS))
+.PHONY: bench-tile-alone-bad $(TILE_BENCH_BAD)
+bench-tile-alone-bad: $(TILE_BENCH_BAD)
+
+$(TILE_BENCH_BAD): bench-tile-alone-bad-%: $(TILE_BENCH)
+	@rm -rf $(BAD)/tile_bench_$* $(BAD)/tile_bench_$*_work
+	@mkdir -p $(BAD) && cp -r rtl $(BAD)/tile_bench_$*
+	sed -i "46s/($(ENTRY_GATING_TERM_$*))/1'b1/" $(BAD)/tile_bench_$*/tile_entry.sv
+	@if cmp -s rtl/tile_entry.sv $(BAD)/tile_bench_$*/tile_entry.sv; then \
+	  echo "tile_bench_$*: the mutation changed nothing in tile_entry.sv"; exit 2; fi
+	$(call expect_exit,tile_bench_$*,1,$(call tile_bench,$(BAD)/tile_bench_$*,$(BAD)/tile_bench_$*_work))
+
 check-vt-bad:
 	$(call expect_exit,vt,1,python3 scripts/check_vt.py --netlist tests/cases/vt_slvt_heavy.v --top vt_case \
 	  --liberty $(KIT_LIBS_TYP) --max-pct $(SLVT_MAX_PCT))
