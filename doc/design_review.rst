@@ -7,6 +7,7 @@ operation; limits, errors and mode changes; and a recomputation of the
 budgets. A second reading of the plan added R10 to R15.
 R16 to R20 come from the layout's closure runs, where they changed the plan.
 R21 to R25 are the hazards of ECO 1, the slot-stall flag of release 1.1.
+R26 comes from the two tile mutants that the top's bench could not catch.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -255,3 +256,14 @@ The findings and their fixes are listed below.
        the flag.
      - Bench: ``test=slot_stall`` (rotation, slot 0 refill, slot 7 jump,
        disabled tile, MBIST); a copy that a refill stall sets fails it.
+   * - R26
+     - An entry clock gate that opens while its entry is empty. The idle and
+       partial power targets rest on empty entries taking no clock, and
+       inside the top no port shows the empty entry's bits that such an edge
+       changes.
+     - medium
+     - The specification defines every entry register, empty ones included,
+       and ``head_data`` in every cycle (Interface Specification, section
+       6.4).
+     - The tile's stand-alone bench, ``test=sweep`` at every entry (sign-off
+       mutants, run tile-bench-1); ``check-entry-gating``; ``check-power``.

@@ -312,6 +312,8 @@ Target                          Bad input                                   Expe
 ``check-entry-gating-bad``      a copy of the RTL with one enable term of   every judged cycle of the   1
                                 the entry gate held at 1, once for each of  workload run a violation
                                 the two surviving tile mutants
+``bench-tile-alone-bad``        the same two copies of the RTL, run by the  every run fails on          1
+                                tile's stand-alone bench                    ``head_data``
 ==============================  ==========================================  ==========================  ======
 
 The flat-timing case has a clock buffer inside its block, and its targets
@@ -321,8 +323,9 @@ reference step's refusal was seen once on a copy of the case's SDC without
 an ``at_mean_arrival`` call, and once on a reference pin that the flat
 netlist lacks.
 
-The entry-gating target makes its inputs with ``sed`` on copies of ``rtl/``
-and cannot run when the edit leaves ``tile_entry.sv`` unchanged. Besides its
+The entry-gating and stand-alone bench targets make their inputs with
+``sed`` on copies of ``rtl/`` and cannot run when the edit leaves
+``tile_entry.sv`` unchanged. Besides its
 exit status, it needs a nonzero violation count in the check's figures.
 
 The memory enable test of the power check has no bad input of its own. A
@@ -335,7 +338,8 @@ which makes the power check stop before it reads the activity.
 The self-checking testbench of the top runs in the sign-off command once for
 each run below, on the RTL and on the netlists. It reaches the design only
 through its ports and the memory model's package variables. The tile is
-tested where it stands, through the same runs.
+tested where it stands, through the same runs, and by a bench of its own
+(below).
 
 ==========================  ================================================================
 Run                         Contents
@@ -357,6 +361,33 @@ Run                         Contents
                             read, a stall of one and two cycles swept against a read, and
                             the first read after each reset
 ==========================  ================================================================
+
+The tile also has a stand-alone bench, ``tb/tsort_tile_tb.sv``, which the
+sign-off command runs beside the top's bench in its coverage and mutation
+checks only (``[[extra_bench]]`` of ``signoff/tsort_tile.toml``). It drives
+the tile as the lane does and models every one of the 128 entry registers,
+empty ones included, as the Interface Specification, section 6.4, states.
+Every output is compared in every cycle after reset, ``head_data`` whenever
+the model's head bits are defined, whether ``head_valid`` is high or low.
+Entry bits count as undefined from power-up until first written.
+``make bench-tile-alone`` runs it in the simulator with the same plusargs
+and period, and its three runs take about 1 s together.
+
+==========================  ================================================================
+Run                         Contents
+==========================  ================================================================
+``test=sweep``              for each entry from 0 to 127 in turn: bits unlike its neighbours'
+                            written by diverted insertions, an insertion and a pop while the
+                            entry is empty, then the count brought back to that entry and
+                            the array drained, so that its bits reach ``head_data``
+``test=random +seed=N``     40,000 cycles of random insertions, holds, credits, clears,
+                            push-outs and diverts (seeds 1 and 2)
+==========================  ================================================================
+
+A copy of the RTL whose entry ``K`` takes a gated clock edge in every cycle
+fails ``test=sweep`` for every ``K`` from 1 to 127. Entry 0 is never empty at
+a pop and must take an edge at every insertion into an empty array, so no
+such copy differs from the design at its ports there.
 
 The patched bench of ECO 1 (``eco/eco1/bench.patch``) adds ``test=slot_stall``
 and lets the random runs' status reads show bit 18 only after ``enq_ready``
@@ -403,19 +434,29 @@ sequence proof found one at step 3 and the step proof in a single state. A
 proof that ends undecided, or a script that cannot apply its mutation,
 exits with 2 and fails both targets.
 
-At the tile, the mutation check of runs tile-route-3, closure-1, closure-2 and release-1 caught 29
-of 30 mutants and 19 of 20 in the control draw, and passed. The two
-survivors both force the enable of an entry's clock gate (``rtl/tile_entry.sv``
-line 46: ``insert & left_valid`` and ``pop & valid`` stuck at 1). The entry
-registers hold their value through their own next-state logic, so a gate
-that opens too often changes only the data of an entry that is empty and
-stays empty, which no output shows while the entry is invalid, and the
-power. They are not proved equivalent, since the empty entry's data does
-differ. The sign-off command's mutation check still counts them as
-survivors, because its bench may watch the ports only, where the two differ
-from the design in nothing but clock activity.
+At the tile, the mutation check of runs tile-route-3, closure-1, closure-2,
+release-1 and release-1.1 caught 29 of 30 mutants and 19 of 20 in the
+control draw, with the top's bench alone. The two survivors both force the
+enable of an entry's clock gate (``rtl/tile_entry.sv`` line 46:
+``insert & left_valid`` in entry 5 and ``pop & valid`` in entry 98 stuck at
+1). The entry registers hold their value through their own next-state logic,
+so a gate that opens too often changes only the bits of an entry that is
+empty and stays empty. Inside the top these never reach a port, because the
+lane takes the tile's ``head_data`` only with ``head_valid``.
 
-The own check ``check-entry-gating`` (section 3.7) catches both. In
+At the tile's own ports they do: ``head_data`` shows the head register in
+every cycle, and the pops carry an empty entry's bits to the head when the
+array drains (Interface Specification, section 6.4). The tile's stand-alone
+bench (section 5) catches both in ``test=sweep``. In run tile-bench-1, the
+sign-off command's coverage, mutation and gate-level checks of the tile on
+the build of run release-1.1, the mutation check caught 30 of 30 and 20 of
+20, the two former survivors by ``tsort_tile_tb.test=sweep``, in 432 s.
+The sign-off command counts an extra bench for a normal run but not at a
+release, where only the design's own bench binds. Its release bars
+therefore still count the two as survivors (96.7 % and 95 %, above the bars
+of 85 % and 70 %).
+
+The own check ``check-entry-gating`` (section 3.7) catches both as well. In
 ``make check-entry-gating-bad`` each mutant failed the workload run, with
 all of its 176,896 judged cycles violations. Run by hand on all nine bench
 runs, each mutant failed 8 of 9 with the same count of violations as judged

@@ -274,3 +274,14 @@ clocks. A dash means that the run did not reach that figure.
        the ECO's top, SIGNOFF PASS at all three, every own check passed;
        flat +14.9 / +2.9 ps on the ECO's top; stock-class markers 9,989,
        78,732 and 79,198; 119 minutes
+   * - tile-bench-1
+     - sign-off design, coverage, mutants, gatesim of the tile
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the tile's stand-alone bench as an extra bench, on the build of
+       release-1.1: mutants 30 of 30 and 20 of 20, both entry-gate mutants
+       caught by its sweep; 96.7 % and 95 % by the top's bench alone, which
+       is what binds at a release; 8 minutes
