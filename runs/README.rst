@@ -285,3 +285,14 @@ clocks. A dash means that the run did not reach that figure.
        release-1.1: mutants 30 of 30 and 20 of 20, both entry-gate mutants
        caught by its sweep; 96.7 % and 95 % by the top's bench alone, which
        is what binds at a release; 8 minutes
+   * - release-1.1-2
+     - sign-off, three levels
+     - +75.2 / +38.8 / +14.7
+     - 0
+     - +3.7 / +2.9 / +2.9 (FF)
+     - 0
+     - 0
+     - clean build of ccf9e41, release 1.1 with the tile's stand-alone
+       bench: SIGNOFF PASS at all three, every own check passed, the tile's
+       mutants 30 of 30 and 20 of 20; every other figure equal to
+       release-1.1's; 121 minutes

@@ -2,6 +2,10 @@
 release-1.1: release 1.1, the tile, release 1.0's top and ECO 1
 =====================================================================
 
+Run release-1.1-2 replaces this run as the record of release 1.1: its
+build adds the tile's stand-alone bench, which catches the two tile mutants
+that survived here, and every other figure came out the same.
+
 Commit e349b11 holds ECO 1 (the slot-stall flag) as patches, the ECO's
 layout stages and its sign-off configuration, beside release 1.0's
 unchanged RTL and scripts. It was cloned into a new folder beside the
