@@ -127,7 +127,8 @@ Release bars
 The release bars of the three levels then ran one after another on the same
 build, each in its own folder under ``build/signoff-release`` (the commands
 of ``make signoff-release``), and compared every recorded figure with
-``runs/signoff.csv``. The tile's took 26 minutes and the ECO's 40.
+``runs/signoff.csv``. The tile's took 26 minutes, the ECO's 40 and
+release 1.0's top's 41.
 
 .. code-block:: text
 
@@ -143,6 +144,10 @@ of ``make signoff-release``), and compared every recorded figure with
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS tsort_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+   tsort:
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS tsort: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 At a release the sign-off command counts the design's own bench alone, so
 the tile's release bars count the two entry-gate mutants as survivors again
