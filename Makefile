@@ -49,9 +49,6 @@ tsort_LAYOUT_ENV     := EXTRA_LIBS_SLOW="$(KIT_SRAM_LIB) $(call tile_lib,slow)" 
                         EXTRA_LEFS="$(KIT_SRAM_LEF) $(TILE_LEF)" ESTIMATE_RULES=$(TOP_ESTIMATE_RULES)
 tsort_LAYOUT_INPUTS  := $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner))) $(TILE_LEF)
 
-# The functional ECO on the released top, a level of its own (eco/eco.mk)
-ECO                  := tsort_eco1
-
 # Stages of the layout flow, in order
 tsort_tile_STAGES    := $(TILE_STAGES)
 tsort_STAGES         := $(TOP_STAGES)
@@ -156,9 +153,6 @@ $(TILE_LEF): $(call tile_lib,slow)
 
 # Hand-off views of both levels
 include views.mk
-
-# Functional ECO on the released top
-include eco/eco.mk
 
 # Cells of each final layout by the step that added them
 .PHONY: cell-kinds
@@ -307,14 +301,12 @@ check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
 
 # Testbench, design rules and mutants on the RTL
-.PHONY: bench bench-tile bench-top bench-eco
-bench: bench-top bench-tile bench-eco
+.PHONY: bench bench-tile bench-top
+bench: bench-top bench-tile
 bench-top:
 	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort.bench
 bench-tile:
 	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort_tile.bench
-bench-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) signoff/$(ECO).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(ECO).bench
 
 # The tile's stand-alone bench, which sign-off runs in its coverage and
 # mutation checks only, run by the simulator on the RTL
@@ -346,7 +338,7 @@ include doc/integration.mk
 # Continuous integration and sign-off
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
-CI_BENCH_STEPS ?= bench-top bench-eco formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad \
+CI_BENCH_STEPS ?= bench-top formal-refill formal-refill-bad check-tile-power-bad check-entry-gating-bad \
                   bench-tile-alone bench-tile-alone-bad
 CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
 
@@ -359,25 +351,22 @@ ci:
 FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE=final POWER_STAGE=final \
                 POWER_SPEF_TOP=$(BUILD)/signoff/tsort/parasitics/TT.spef \
                 POWER_SPEF_TILE=$(BUILD)/signoff/tsort_tile/parasitics/TT.spef
-.PHONY: signoff signoff-tile signoff-top signoff-eco
+.PHONY: signoff signoff-tile signoff-top
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 # The release bars take a run of their own, which compares its figures with
 # that record, in its own folder so that the recorded run's reports stay.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-signoff: signoff-tile signoff-top signoff-eco
+signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(SIGNOFF_OUT)/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort.toml --out $(SIGNOFF_OUT)/tsort
-signoff-eco: signoff-top $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds \
-             $(ECO_BUILD)/layout/final.v
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(ECO).toml --out $(SIGNOFF_OUT)/$(ECO)
 
 .PHONY: signoff-release handoff
 signoff-release:
-	$(MAKE) signoff-tile signoff-top signoff-eco SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
+	$(MAKE) signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
 
 # The hand-off views and their checks, the power report, the integration
 # tables and the pictures, after make signoff; RUN and COMMIT name the build

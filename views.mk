@@ -8,9 +8,8 @@ VIEWS          := $(BUILD)/views
 VIEWS_WORK     := $(BUILD)/views-work
 VIEWS_CHECK    := $(VIEWS_WORK)/check
 VIEW_LEVELS    := tsort tsort_tile
-# The top's views come from the ECO's layout, which release 1.1 hands over;
-# VIEW_TOP_SOURCE=tsort gives release 1.0's
-VIEW_TOP_SOURCE ?= $(ECO)
+# The level whose layout gives the top's views
+VIEW_TOP_SOURCE ?= tsort
 view_source     = $(if $(filter tsort,$(1)),$(VIEW_TOP_SOURCE),$(1))
 VIEW_MODES     := func shift
 VIEW_CORNERS   := $(TILE_VIEW_CORNERS)

@@ -38,7 +38,8 @@
       "+test=random +seed=2",
       "+test=registers",
       "+test=mbist",
-      "+test=resets"
+      "+test=resets",
+      "+test=slot_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@
 # ============================================================================
 # The tables read the final layouts and the scan check logs of one build, and
 # RUN names the run that made it (make integration-tables RUN=closure-2). The
-# top is the one that the hand-off views take; the ECO keeps the grid and bumps.
+# top is the one that the hand-off views take.
 # Their inputs are no prerequisites, so that a table never rebuilds a layout.
 
 INTEGRATION_DEF   ?= $(BUILD)/$(VIEW_TOP_SOURCE)/layout/final.def

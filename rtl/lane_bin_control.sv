@@ -6,6 +6,7 @@ module lane_bin_control
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Enqueue control
   input  logic                        tile_enable,
@@ -13,6 +14,10 @@ module lane_bin_control
   input  logic                        enqueue_hold,
   input  logic                        input_valid,
   output logic                        enq_ready,
+
+  // Slot stall flag of TILE_STATUS
+  input  logic                        status_read,
+  output logic                        slot_stall,
 
   // Key register
   input  logic                        tile_valid,
@@ -82,6 +87,11 @@ module lane_bin_control
   logic                  slot7_write;
   logic                  slot7_lower;
   logic [SLOTS-1:0]      slot_full;
+  logic                  enqueue_open;
+  logic                  enqueue_open_next;
+  logic                  stall_set;
+  logic                  stall_update;
+  logic                  stall_clk;
   logic [SLOTS-1:0]      slot_occupied;
   logic [SLOTS-1:0]      logical_in_use;
   logic                  slots_empty;
@@ -222,11 +232,37 @@ module lane_bin_control
     end
   end
 
+  assign enqueue_open_next = tile_enable & !mbist_running & !enqueue_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       enq_ready <= 1'b0;
     else
-      enq_ready <= tile_enable & !mbist_running & !enqueue_hold & !(|slot_full);
+      enq_ready <= enqueue_open_next & !(|slot_full);
+  end
+
+  // Slot stall flag
+  // enqueue_open holds the other stall causes as enq_ready saw them, so a
+  // low enq_ready with enqueue_open high is a stall by a full slot alone.
+  // Both registers are clocked only when one of them changes.
+  assign stall_set    = !enq_ready & enqueue_open;
+  assign stall_update = !rst_n | (enqueue_open != enqueue_open_next) | stall_set | status_read;
+
+  tsort_clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (stall_update),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clk)
+  );
+
+  always_ff @(posedge stall_clk) begin
+    if (!rst_n) begin
+      enqueue_open <= 1'b0;
+      slot_stall   <= 1'b0;
+    end else begin
+      enqueue_open <= enqueue_open_next;
+      slot_stall   <= stall_set | (slot_stall & !status_read);
+    end
   end
 
   // Lane status

@@ -107,6 +107,8 @@ module tsort
   logic [TILES-1:0]                 enq_fire;
   logic [TILES-1:0]                 deq_fire;
   logic [TILES-1:0]                 refill_start;
+  logic [TILES-1:0]                 status_read;
+  logic [TILES-1:0]                 slot_stall;
   logic [4:0]                       bin_shift;
   logic [TILES-1:0]                 tile_enable;
   logic                             mbist_start;
@@ -129,6 +131,8 @@ module tsort
     .slots_in_use  (slots_in_use),
     .refill_active (refill_active),
     .enq_ready     (enq_ready),
+    .status_read   (status_read),
+    .slot_stall    (slot_stall),
     .virtual_time  (virtual_time),
     .tile_count    (tile_count),
     .enq_fire      (enq_fire),
@@ -231,6 +235,8 @@ module tsort
       .mbist_expect        (mbist_expect),
       .mbist_clear         (mbist_clear),
       .mbist_fail          (lane_fail[n]),
+      .status_read         (status_read[n]),
+      .slot_stall          (slot_stall[n]),
       .lane_idle           (lane_idle[n]),
       .slots_in_use        (slots_in_use[n]),
       .refill_active       (refill_active[n]),

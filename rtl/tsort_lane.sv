@@ -51,6 +51,8 @@ module tsort_lane
   output logic                  mbist_fail,
 
   // Status and events
+  input  logic                  status_read,
+  output logic                  slot_stall,
   output logic                  lane_idle,
   output logic [SLOTS-1:0]      slots_in_use,
   output logic                  refill_active,
@@ -122,11 +124,14 @@ module tsort_lane
   lane_bin_control u_bins (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .tile_enable          (tile_enable),
     .mbist_running        (mbist_running),
     .enqueue_hold         (enqueue_hold),
     .input_valid          (input_valid),
     .enq_ready            (enq_ready),
+    .status_read          (status_read),
+    .slot_stall           (slot_stall),
     .tile_valid           (tile_ins_valid),
     .bin_valid            (bin_valid),
     .key_slot             (key_slot),

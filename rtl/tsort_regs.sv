@@ -21,6 +21,8 @@ module tsort_regs
   input  logic [TILES-1:0][SLOTS-1:0]      slots_in_use,
   input  logic [TILES-1:0]                 refill_active,
   input  logic [TILES-1:0]                 enq_ready,
+  output logic [TILES-1:0]                 status_read,
+  input  logic [TILES-1:0]                 slot_stall,
   input  logic [TILES-1:0][KEY_BITS-1:0]   virtual_time,
   input  logic [TILES-1:0][COUNT_BITS-1:0] tile_count,
   input  logic [TILES-1:0]                 enq_fire,
@@ -115,6 +117,12 @@ module tsort_regs
 
   assign write_refused = (write_tile_enable & mbist_busy) | (start_request & !start_allowed);
 
+  // A read of TILE_STATUS n clears the group's slot stall flag
+  always_comb begin
+    for (int n = 0; n < TILES; n++)
+      status_read[n] = accept & !req_write & (word[5:3] == BANK_TILE_STATUS) & (group == 3'(n));
+  end
+
   // --------------------------------------------------------------------------
   // Configuration
   // --------------------------------------------------------------------------
@@ -195,7 +203,8 @@ module tsort_regs
   always_comb begin
     case (word[5:3])
       BANK_CONTROL:      read_data = control_data;
-      BANK_TILE_STATUS:  read_data = {14'd0, enq_ready[group], refill_active[group], slots_in_use[group], tile_count[group]};
+      BANK_TILE_STATUS:  read_data = {13'd0, slot_stall[group], enq_ready[group], refill_active[group],
+                                      slots_in_use[group], tile_count[group]};
       BANK_VIRTUAL_TIME: read_data = {12'd0, virtual_time[group]};
       BANK_ENQ_COUNT:    read_data = enq_count[group];
       BANK_DEQ_COUNT:    read_data = deq_count[group];

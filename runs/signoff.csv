@@ -24,31 +24,6 @@ tsort,setup_slack_ns,0.038754
 tsort,synth_cells,23847
 tsort,timed_endpoints,25186
 tsort,wire_length_um,402120
-tsort_eco1,bench_cycles,3141
-tsort_eco1,bench_gtags_per_s,6.4
-tsort_eco1,bench_idle_power_from_ns,103.75
-tsort_eco1,bench_idle_power_to_ns,2603.75
-tsort_eco1,bench_latency_cycles,4
-tsort_eco1,bench_moved_per_insert,81.42
-tsort_eco1,bench_partial_gtags_per_s,1.6
-tsort_eco1,bench_partial_moved_per_insert,81.06
-tsort_eco1,bench_partial_power_from_ns,622.5
-tsort_eco1,bench_partial_power_to_ns,3122.5
-tsort_eco1,bench_power_from_ns,622.5
-tsort_eco1,bench_power_to_ns,3122.5
-tsort_eco1,cell_area_um2,5246.98
-tsort_eco1,core_area_um2,75955.1
-tsort_eco1,die_area_um2,75955.1
-tsort_eco1,excepted_endpoints,412
-tsort_eco1,exceptions,16
-tsort_eco1,hold_slack_ns,0.00289
-tsort_eco1,max_delays_ns,11.25
-tsort_eco1,period_ns,1.25
-tsort_eco1,power_mw,107.606
-tsort_eco1,setup_slack_ns,0.014675
-tsort_eco1,synth_cells,23836
-tsort_eco1,timed_endpoints,25266
-tsort_eco1,wire_length_um,407191
 tsort_tile,bench_cycles,3141
 tsort_tile,bench_gtags_per_s,6.4
 tsort_tile,bench_idle_power_from_ns,103.75

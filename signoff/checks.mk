@@ -6,7 +6,7 @@
 # failure does not hide the others.
 
 CHECKS          := $(BUILD)/checks
-CHECK_LEVELS    := tsort_tile tsort tsort_eco1
+CHECK_LEVELS    := tsort_tile tsort
 CELL_MODELS     := $(KIT_DIR)/verilog/stdcell
 MEMORY_MODELS   := tb/models/tsort_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
 MACROS          := tsort_tile fakeregfile_128x64
@@ -14,10 +14,8 @@ MACROS          := tsort_tile fakeregfile_128x64
 # Netlist of a level at a stage: synth, or a layout stage with its .v rule
 level_netlist   = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(2).v)
 
-# A level's blocks, each with the netlist of the same stage. The ECO's level
-# is the top module with its own netlist.
-level_blocks    = $(if $(filter tsort tsort_eco1,$(1)),$(call level_netlist,tsort_tile,$(2)))
-level_top       = $(if $(filter tsort_eco1,$(1)),tsort,$(1))
+# A level's blocks, each with the netlist of the same stage
+level_blocks    = $(if $(filter tsort,$(1)),$(call level_netlist,tsort_tile,$(2)))
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -33,7 +31,7 @@ PARTIAL_MAX_PCT    := 40
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing \
-            check-tile-power-eco check-flat-timing-eco check-entry-gating
+            check-entry-gating
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -49,7 +47,7 @@ check-vt: $(VT_TARGETS)
 
 $(GATING_TARGETS): check-gating-%: $$(call level_netlist,$$*,$$(GATING_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_gating.py --netlist $< --top $(call level_top,$*) --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
+	python3 scripts/check_gating.py --netlist $< --top $* --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
 	  --level $* --min-pct $(GATED_MIN_PCT) | tee $(CHECKS)/gating_$*.log
 
 # A layout stage is counted from its DEF, which also lists the physical cells
@@ -57,7 +55,7 @@ vt_input = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUIL
 
 $(VT_TARGETS): check-vt-%: $$(call vt_input,$$*)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $(call level_top,$*),--def $<) \
+	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $*,--def $<) \
 	  --liberty $(KIT_LIBS_TYP) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
 	  --level $* --max-pct $(SLVT_MAX_PCT) | tee $(CHECKS)/vt_$*.log
 
@@ -109,11 +107,11 @@ RESET_X_TARGETS := $(addprefix check-reset-x-,$(CHECK_LEVELS))
 check-reset-x: $(RESET_X_TARGETS)
 
 $(RESET_X_TARGETS): check-reset-x-%: $$(call level_netlist,$$*,$$(RESET_X_STAGE)) \
-                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$(call level_top,$$*)_reset_tb.sv
+                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$*_reset_tb.sv
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_reset_x.py --sim "$(SIM) $(SIM_NETLIST)" --level $* \
 	  --netlist $(filter %.v,$^) --models $(MEMORY_MODELS) \
-	  --harness tests/reset_x/$(call level_top,$*)_reset_tb.sv --harness-top $(call level_top,$*)_reset_tb \
+	  --harness tests/reset_x/$*_reset_tb.sv --harness-top $*_reset_tb \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS)/reset_x_$* | tee $(CHECKS)/reset_x_$*.log
 
 # ----------------------------------------------------------------------------
@@ -128,7 +126,7 @@ check-scan: $(SCAN_TARGETS)
 
 $(SCAN_TARGETS): check-scan-%: $$(call level_netlist,$$*,$$(SCAN_STAGE)) $$(call level_blocks,$$*,$$(SCAN_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $(call level_top,$*) \
+	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $* \
 	  $(if $(word 2,$^),--block tsort_tile=$(word 2,$^)) \
 	  --macro $(addprefix fakeregfile_128x64=,$(MEMORY_MODELS)) --liberty $(KIT_LIBS_TYP) \
 	  --cell-models $(CELL_MODELS) --clock $($*_CLOCKS) --hold scan_en=1 test_mode=1 \
@@ -145,8 +143,7 @@ POWER_SPEF_TOP  ?=
 POWER_SPEF_TILE ?=
 POWER_LEVEL     ?= tsort
 POWER_NAME      ?= power
-POWER_SOURCES   ?=
-POWER_BENCH      = $(addprefix $(POWER_SOURCES),rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv)
+POWER_BENCH     := rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv
 
 power_options = --sim "$(SIM) $(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" --pnr "$(PNR)" \
   --top tsort --models $(MEMORY_MODELS) --bench $(POWER_BENCH) --bench-top tsort_tb \
@@ -167,15 +164,6 @@ check-power: $(call level_netlist,$(POWER_LEVEL),$(POWER_STAGE)) $(call level_ne
 check-tile-power: check-power
 	python3 scripts/check_tile_power.py --log $(CHECKS)/$(POWER_NAME).log --config signoff/$(POWER_LEVEL).toml \
 	  --macro tsort_tile | tee $(CHECKS)/tile_$(POWER_NAME).log
-
-# The ECO's top on its own parasitics, with the patched bench
-ECO_POWER = POWER_LEVEL=$(ECO) POWER_NAME=power_eco POWER_SOURCES=$(ECO_SRC)/ \
-            $(if $(POWER_SPEF_TOP),POWER_SPEF_TOP=$(BUILD)/signoff/$(ECO)/parasitics/TT.spef)
-.PHONY: check-power-eco check-tile-power-eco
-check-power-eco: $(ECO_SRC)/applied
-	$(MAKE) check-power $(ECO_POWER)
-check-tile-power-eco: $(ECO_SRC)/applied
-	$(MAKE) check-tile-power $(ECO_POWER)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -210,11 +198,6 @@ check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT
 	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) --macro-libs $(KIT_SRAM_LIB) \
 	  --views $(call tile_lib,slow) $(call tile_lib,fast) \
 	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/$(FLAT_NAME) | tee $(CHECKS)/$(FLAT_NAME).log
-
-# The ECO's top with the released tiles
-.PHONY: check-flat-timing-eco
-check-flat-timing-eco:
-	$(MAKE) check-flat-timing FLAT_TOP_LEVEL=$(ECO) FLAT_NAME=flat_timing_eco
 
 # ============================================================================
 # Bad inputs

@@ -1,112 +1,0 @@
-# ============================================================================
-# eco.mk : functional ECO 1 on the released top layout
-# ============================================================================
-# Release 1.0's RTL, bench and layout stay as they are. The ECO's sources are
-# a patched copy in the build folder, and its layout starts from the
-# released top's final database.
-
-ECO_PATCHES  := eco/eco1
-ECO_BUILD    := $(BUILD)/$(ECO)
-ECO_SRC      := $(ECO_BUILD)/src
-ECO_COPIED   := rtl tb model
-$(ECO)_CLOCKS := $(tsort_CLOCKS)
-
-# ----------------------------------------------------------------------------
-# Patched sources
-# ----------------------------------------------------------------------------
-$(ECO_SRC)/inputs.sha256: $(shell find $(ECO_COPIED) -type f | sort) $(wildcard $(ECO_PATCHES)/*.patch) FORCE
-	$(call stamp,$(ECO_COPIED))
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(sort $(wildcard $(ECO_PATCHES)/*.patch)); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	cp $< $@
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# ----------------------------------------------------------------------------
-# The same script and settings as the released top, so that the proof of the
-# ECO's netlist has a reference built the same way
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_SRC)/applied designs/$(ECO).json $(tsort_SDC) \
-                                  $(SYNTH_INPUTS) $(tsort_VIEWS) FORCE
-	$(call stamp,$(SYNTH_VERSION) $(tsort_BLACKBOX))
-
-$(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha256
-	python3 scripts/design_files.py designs/$(ECO).json > $(@D)/rtl.f
-	$(SYNTH) tsort $(@D)/rtl.f $(tsort_SDC) $(@D) $(KIT_DIR) $(tsort_BLACKBOX) $(tsort_VIEWS)
-
-.PHONY: eco-synth
-eco-synth: $(ECO_BUILD)/synth/netlist.v
-
-# ----------------------------------------------------------------------------
-# Database edits
-# ----------------------------------------------------------------------------
-# The cones of the new registers and of those listed as changed, from the
-# patched netlist into the released layout's netlist
-ECO_START       := $(BUILD)/tsort/layout/final.odb
-ECO_START_V     := $(BUILD)/tsort/layout/final.v
-ECO_START_DEF   := $(BUILD)/tsort/layout/final.def
-ECO_MACRO_LEFS  := $(TILE_LEF) $(KIT_SRAM_LEF)
-
-$(ECO_BUILD)/edits/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF) $(ECO_PATCHES)/changed.txt \
-                              scripts/eco_patch.py scripts/check_common.py $(TILE_LEF)
-	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --new $< --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --top tsort \
-	  --liberty $(KIT_LIBS_TYP) --macro-lef $(ECO_MACRO_LEFS) --changed $(ECO_PATCHES)/changed.txt \
-	  --prefix eco1_ --tcl $@ | tee $(@D)/edits.log
-
-.PHONY: eco-edits
-eco-edits: $(ECO_BUILD)/edits/edits.tcl
-
-# ----------------------------------------------------------------------------
-# Layout
-# ----------------------------------------------------------------------------
-# Stages in order, the first on the released top. Fill is the top's own
-# stage with the top's settings.
-ECO_STAGES        := edit repair final
-ECO_SCRIPT_edit   := flow/eco/edit.tcl
-ECO_SCRIPT_repair := flow/eco/repair.tcl
-ECO_SCRIPT_final  := flow/top/final.tcl
-
-# $(1) stage, $(2) previous stage (empty for the first)
-define eco_stage
-$(ECO_BUILD)/layout/$(1).sha256: $(if $(2),$(ECO_BUILD)/layout/$(2).odb,$(ECO_START) $(ECO_BUILD)/edits/edits.tcl) \
-                                 $(ECO_SCRIPT_$(1)) flow/eco/lock.tcl flow/top.mk $(flow_common) $(tsort_SDC) $(tsort_LAYOUT_INPUTS) FORCE
-	$$(call stamp,$$(PNR_VERSION) $$(call settings_of,flow/platform.mk flow/top.mk))
-
-$(ECO_BUILD)/layout/$(1).odb: $(ECO_BUILD)/layout/$(1).sha256
-	@mkdir -p $(ECO_BUILD)/reports
-	LEVEL=tsort SDC=$(tsort_SDC) IN_DB=$(if $(2),$(ECO_BUILD)/layout/$(2).odb,$(ECO_START)) \
-	ECO_EDITS=$(ECO_BUILD)/edits/edits.tcl \
-	OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) REPORT_DIR=$(ECO_BUILD)/reports $(tsort_LAYOUT_ENV) \
-	$(PNR) -log $$(@:.odb=.log) $(ECO_SCRIPT_$(1))
-
-$(ECO_BUILD)/layout/$(1).v: $(ECO_BUILD)/layout/$(1).odb scripts/write_netlist.tcl
-	IN_DB=$$< OUT_NETLIST=$$@ $(PNR) -log $$(@:.v=_netlist.log) scripts/write_netlist.tcl
-endef
-
-eco_chain = $(if $(2),$(eval $(call eco_stage,$(firstword $(2)),$(1)))$(call eco_chain,$(firstword $(2)),$(wordlist 2,99,$(2))))
-$(call eco_chain,,$(ECO_STAGES))
-
-.PHONY: eco-edit eco-repair eco-final
-eco-edit: $(ECO_BUILD)/layout/edit.odb
-eco-repair: $(ECO_BUILD)/layout/repair.odb
-eco-final: $(ECO_BUILD)/layout/final.odb
-
-# ----------------------------------------------------------------------------
-# GDS, netlist and picture of the ECO's top
-# ----------------------------------------------------------------------------
-$(ECO_BUILD)/layout/final.def: $(ECO_BUILD)/layout/final.odb ;
-
-$(ECO_BUILD)/layout/final.gds: $(ECO_BUILD)/layout/final.def $(BUILD)/tsort_tile/layout/final.gds scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --technology $(KIT_LAYER_MAP) \
-	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) \
-	  --cells $(KIT_CELL_GDS) $(BUILD)/tsort_tile/layout/final.gds --allow-empty fakeregfile_128x64 --top tsort --out $@
-
-.PHONY: eco-layout
-eco-layout: $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds $(ECO_BUILD)/layout/final.v
