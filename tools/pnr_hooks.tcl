@@ -23,15 +23,3 @@ proc hook_routed_repair {rules_file setup_margin hold_margin route_args} {
     -extract_args [list -ext_model_file $rules_file] -route_args $route_args
   return 1
 }
-
-# ECO: edits of a routed design are followed by placement and routing of
-# what changed alone
-proc hook_eco_begin {} {
-  follow_edits
-  return 1
-}
-
-proc hook_eco_follow {rules_file route_args} {
-  return [follow_edits -detailed -route_args $route_args \
-    -extract_args [list -ext_model_file $rules_file]]
-}
