@@ -4,6 +4,7 @@
     "rtl/tsort_pkg.sv",
     "rtl/tsort_clock_gate.sv",
     "rtl/tsort_sync.sv",
+    "rtl/tsort_isolation.sv",
     "rtl/tsort_reset_sync.sv",
     "rtl/tsort_sram.sv",
     "rtl/tile_*.sv",

@@ -15,6 +15,7 @@
     "top": "tsort_tb",
     "files": [
       "rtl/tsort_sync.sv",
+      "rtl/tsort_isolation.sv",
       "rtl/tsort_reset_sync.sv",
       "rtl/tsort_sram.sv",
       "rtl/lane_*.sv",

@@ -199,13 +199,24 @@ module tsort
     logic                  tile_out_pushed;
     logic                  tile_active;
 
+    logic [ENTRY_BITS-1:0] enq_data_held;
+
+    // The enqueue data crosses the die from the pins to the lane. The lane
+    // loads it only with enq_valid, so it is held low in between, at the
+    // pins, and the wires stay still while the port idles.
+    tsort_isolation #(.WIDTH(ENTRY_BITS)) u_enq_isolation (
+      .valid    (enq_valid[n]),
+      .data_in  (enq_data[n*ENTRY_BITS +: ENTRY_BITS]),
+      .data_out (enq_data_held)
+    );
+
     tsort_lane u_lane (
       .clk                 (clk),
       .rst_n               (lane_rst_n[n]),
       .scan_en             (scan_en),
       .enq_valid           (enq_valid[n]),
       .enq_ready           (enq_ready[n]),
-      .enq_data            (enq_data[n*ENTRY_BITS +: ENTRY_BITS]),
+      .enq_data            (enq_data_held),
       .deq_valid           (deq_valid[n]),
       .deq_ready           (deq_ready[n]),
       .deq_data            (deq_data[n*ENTRY_BITS +: ENTRY_BITS]),
