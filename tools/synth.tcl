@@ -67,7 +67,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 2
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 2 -max_bits 32
 
 # ----------------------------------------------------------------------------
 # Design
@@ -89,8 +89,9 @@ if {$blackbox ne ""} {
 
 # Synchronizers keep their flops, bypass mux and wires as written, so that
 # no raw reset or foreign signal is merged into the logic behind them.
+# Input isolation keeps its gates, which layout places at the pins.
 link_design
-foreach cell [get_cells -hierarchical -quiet *_sync] {
+foreach cell [get_cells -hierarchical -quiet {*_sync *_isolation}] {
   if {[get_property $cell is_hierarchical]} {
     set_dont_touch $cell
   }
