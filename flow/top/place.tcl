@@ -156,8 +156,37 @@ set south_box [[dict get $tiles $columns] getBBox]
 dict set band_bottom north [expr {[$north_box yMax] - $band_height}]
 dict set band_bottom south [$south_box yMin]
 
-# Nets of each port bit on the far side of its port buffer, with the
-# channels that they pass from the edge towards the lane
+# Enqueue isolation at the pins. Each AND gate leaves its lane's region for
+# a place beside the port buffer that feeds it, so that a held bit leaves
+# the whole way to the lane still.
+set isolation_cells {}
+foreach port [$block getBTerms] {
+  if {![regexp {^enq_data\[[0-9]+\]$} [$port getName]]} {
+    continue
+  }
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$term getInst]
+    set output [$inst findITerm Y]
+    if {$inst eq $buffer || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match {*u_enq_isolation.data_out*} [[$output getNet] getName]]} {
+      set group [$inst getGroup]
+      if {$group ne "NULL"} {
+        $group removeInst $inst
+      }
+      lassign [$buffer getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set isolation_cells [$inst getName] [$port getName]
+    }
+  }
+}
+
+# Nets of each port bit on the far side of its port buffer, or of its
+# isolation gate, with the channels that they pass from the edge towards the
+# lane
 set chains {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -178,6 +207,13 @@ foreach port [$block getBTerms] {
   set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
   set inbound [expr {[$port getIoType] eq "INPUT"}]
   set far_net [[$buffer findITerm [expr {$inbound ? "Y" : "A"}]] getNet]
+  if {$inbound && $side eq "enq" && $kind eq "data"} {
+    foreach term [$far_net getITerms] {
+      if {[dict exists $isolation_cells [[$term getInst] getName]]} {
+        set far_net [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
   lappend chains [list $far_net [$buffer findITerm A] $inbound $row $passed]
 }
 
@@ -218,6 +254,19 @@ foreach chain $chains {
     lappend chain_buffers $inst
     set net [[$inst findITerm A] getNet]
     set load [$inst findITerm A]
+  }
+
+  # The repeaters of an enqueue valid took its isolation gates along, which
+  # go back onto the net at the pins
+  if {$inbound && [llength $chain_buffers] > 0} {
+    set pin_net [[[lindex $chain_buffers end] findITerm A] getNet]
+    set lane_net [[[lindex $chain_buffers 0] findITerm Y] getNet]
+    foreach term [$lane_net getITerms] {
+      if {[dict exists $isolation_cells [[$term getInst] getName]] && [$term isInputSignal]} {
+        $term disconnect
+        $term connect $pin_net
+      }
+    }
   }
   lappend repeaters {*}$chain_buffers
 
@@ -260,6 +309,7 @@ place_legalize
 
 set top_flops [dict values [lsort -integer -stride 2 -index 0 $chain_lengths]]
 write_figures ports.txt [list \
+  isolation_cells     [dict size $isolation_cells] \
   port_repeaters      [llength $repeaters] \
   held_wires          [dict size $held_nets]]
 write_figures scan.txt [list \
