@@ -25,13 +25,16 @@ SLVT_MAX_PCT       := 25
 CHAIN_MAX_FLOPS    := 1024
 IDLE_MAX_PCT       := 15
 PARTIAL_MAX_PCT    := 40
+# Goals of release 1.2 from run power-analysis-1, standard cells in mW
+POWER_GOAL_IDLE_MW := 4.3
+POWER_GOAL_FULL_MW := 87.9
 
 # ============================================================================
 # Checks
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
-own-checks: check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing \
-            check-entry-gating
+own-checks: check-gating check-vt check-reset-x check-scan check-power check-power-goals check-tile-power \
+            check-flat-timing check-entry-gating
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -159,6 +162,13 @@ check-power: $(call level_netlist,$(POWER_LEVEL),$(POWER_STAGE)) $(call level_ne
 	  $(if $(POWER_SPEF_TOP),--spef-top $(POWER_SPEF_TOP) --spef-block $(POWER_SPEF_TILE) --block-master tsort_tile) \
 	  --work $(CHECKS)/$(POWER_NAME) | tee $(CHECKS)/$(POWER_NAME).log
 
+# Each workload's standard cells against the goals
+.PHONY: check-power-goals
+check-power-goals: check-power
+	python3 scripts/check_power_goals.py --log $(CHECKS)/$(POWER_NAME).log \
+	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal full=$(POWER_GOAL_FULL_MW) --report partial \
+	  | tee $(CHECKS)/$(POWER_NAME)_goals.log
+
 # The top's IR counts each tile at the power that its configuration gives the
 # tile macro, which must cover the busiest copy of the full-load workload
 check-tile-power: check-power
@@ -217,9 +227,9 @@ define expect_exit
 endef
 
 .PHONY: own-checks-bad check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
-        check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
+        check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
-                check-power-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
+                check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
                 check-entry-gating-bad
 
 check-gating-bad:
@@ -285,6 +295,13 @@ check-power-bad: $(BUILD)/tsort/synth/netlist.v $(BUILD)/tsort_tile/synth/netlis
 	sed -f tests/cases/power_entry_gates_open.sed $(word 2,$^) > $(BAD)/tsort_tile_gates_open.v
 	$(call expect_exit,power,1,python3 scripts/check_power.py $(power_options) --netlist $< \
 	  --block $(BAD)/tsort_tile_gates_open.v --work $(BAD)/power)
+
+# Release 1.1's figures, above both goals
+.PHONY: check-power-goals-bad
+check-power-goals-bad:
+	$(call expect_exit,power_goals,1,python3 scripts/check_power_goals.py \
+	  --log tests/cases/power_goals/release_1_1.log \
+	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal full=$(POWER_GOAL_FULL_MW) --report partial)
 
 # A copy drawing more than the configured tile power
 check-tile-power-bad:

@@ -10,6 +10,14 @@ def   = "build/tsort/layout/final.def"
 gds   = "build/tsort/layout/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.2's goal from run power-analysis-1; release 1.1 drew 107.59 mW
+[[goal]]
+figure = "power_mw"
+max    = 105.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

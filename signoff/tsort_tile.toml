@@ -10,6 +10,14 @@ def   = "build/tsort_tile/layout/final.def"
 gds   = "build/tsort_tile/layout/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.2's goal from run power-analysis-1; release 1.1 drew 8.595 mW
+[[goal]]
+figure = "power_mw"
+max    = 8.40
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
