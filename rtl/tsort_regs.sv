@@ -156,21 +156,31 @@ module tsort_regs
   logic [31:0] deq_count    [TILES];
   logic [31:0] refill_count [TILES];
 
+  // The low nibble of a count takes every event and the upper bits only its
+  // carry, so that the upper bits' clock stays gated between carries
   always_ff @(posedge clk) begin
     for (int n = 0; n < TILES; n++) begin
-      if (!rst_n)
+      if (!rst_n) begin
         enq_count[n] <= '0;
-      else if (enq_fire[n])
-        enq_count[n] <= enq_count[n] + 32'd1;
+      end else begin
+        if (enq_fire[n])
+          enq_count[n][3:0] <= enq_count[n][3:0] + 4'd1;
+        if (enq_fire[n] & (&enq_count[n][3:0]))
+          enq_count[n][31:4] <= enq_count[n][31:4] + 28'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < TILES; n++) begin
-      if (!rst_n)
+      if (!rst_n) begin
         deq_count[n] <= '0;
-      else if (deq_fire[n])
-        deq_count[n] <= deq_count[n] + 32'd1;
+      end else begin
+        if (deq_fire[n])
+          deq_count[n][3:0] <= deq_count[n][3:0] + 4'd1;
+        if (deq_fire[n] & (&deq_count[n][3:0]))
+          deq_count[n][31:4] <= deq_count[n][31:4] + 28'd1;
+      end
     end
   end
 
