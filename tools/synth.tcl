@@ -67,7 +67,14 @@ unset_dont_use ICGx1_ASAP7_75t_R
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 2 -max_bits 32
+# A tile entry's gate opens for every valid entry at an insertion, and the
+# entry's data word then gets a gate of its own for the cycles in which it
+# moves. The top keeps one level of gates.
+if {$level eq "tsort_tile"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 2 -max_bits 32
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 2 -max_bits 32
+}
 
 # ----------------------------------------------------------------------------
 # Design
