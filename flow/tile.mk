@@ -9,6 +9,10 @@ TILE_STAGES := floorplan power place cts grt route final
 # Floorplan
 # ----------------------------------------------------------------------------
 export TILE_UTILIZATION       ?= 52
+# Release 1.1's core, from 52 % of its synthesized area. The data gates of
+# release 1.2 take 12 % of the cells out, and the outline, the top's die and
+# its channels stay as released.
+export TILE_CORE_SIZE         ?= 110.700 55.350
 export TILE_ASPECT            ?= 2
 export TILE_MARGIN_SPINE      ?= 1.08
 export TILE_MARGIN_OTHER      ?= 0.27
@@ -48,8 +52,10 @@ export TILE_SCAN_CHAINS       ?= 8
 export TILE_CLOCK_RC_LAYER       ?= M5
 export TILE_CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_L
 export TILE_CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export TILE_CTS_CLUSTER_SIZE     ?= 24
-export TILE_CTS_CLUSTER_DIAMETER ?= 20
+# Leaf clusters of 32 sinks within 30 um take 63 buffers where 24 within
+# 20 um took 90, and draw 0.45 mW less at full load (run power-trial-1)
+export TILE_CTS_CLUSTER_SIZE     ?= 32
+export TILE_CTS_CLUSTER_DIAMETER ?= 30
 export TILE_CTS_MAX_SKEW         ?= 30
 export TILE_SETUP_MARGIN         ?= 20
 export TILE_HOLD_MARGIN          ?= 5

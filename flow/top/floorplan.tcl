@@ -346,6 +346,36 @@ tapcell -distance $::env(TOP_TAP_DISTANCE) \
   -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
+# With the end caps in, the strips in front of the memories' pins become
+# hard on either side of the end caps, since repair and legalization ignore
+# a soft strip and their buffers there left the router spacing violations at
+# the pins
+foreach strip [$block getBlockages] {
+  if {![$strip isSoft]} {
+    continue
+  }
+  set box [$strip getBBox]
+  set caps_left [$box xMax]
+  set caps_right [$box xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(KIT_TAP_CELL)} {
+      continue
+    }
+    set cap [$inst getBBox]
+    if {[$cap xMax] > [$box xMin] && [$cap xMin] < [$box xMax] &&
+        [$cap yMax] > [$box yMin] && [$cap yMin] < [$box yMax]} {
+      set caps_left [expr {min($caps_left, [$cap xMin])}]
+      set caps_right [expr {max($caps_right, [$cap xMax])}]
+    }
+  }
+  if {$caps_left > [$box xMin]} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] $caps_left [$box yMax]
+  }
+  if {$caps_right < [$box xMax]} {
+    odb::dbBlockage_create $block $caps_right [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
