@@ -76,10 +76,11 @@ lib  = { slow = "build/tsort_tile/views/tsort_tile_slow.lib", typical = "build/t
 # Each bump feeds the M9 straps under its pad (the power stage lists them),
 # VDD and VSS alternating on the 50 um checkerboard.
 [power]
-# Each tile copy at the busiest copy's power in the top's full-load workload
-# (10.07 mW, run power-1), above the tile's own run; make check-tile-power
-# fails when a copy draws more
-macro_mw.tsort_tile = 10.1
+# Each tile copy at the busiest copy's power in the top's full-load workload,
+# above the tile's own run; make check-tile-power fails when a copy draws
+# more. The busiest copy drew 10.07 mW in release 1.1 (run power-1) and
+# 8.14 mW with the flow's extraction in run power-trial-1.
+macro_mw.tsort_tile = 8.6
 sources.VDD = [
   ["M9", 20.313, 25.000], ["M9", 26.563, 25.000], ["M9", 32.813, 25.000],
   ["M9", 120.313, 25.000], ["M9", 126.563, 25.000], ["M9", 132.813, 25.000],
