@@ -8,6 +8,10 @@ budgets. A second reading of the plan added R10 to R15.
 R16 to R20 come from the layout's closure runs, where they changed the plan.
 R21 to R25 are the hazards of ECO 1, the slot-stall flag of release 1.1.
 R26 comes from the two tile mutants that the top's bench could not catch.
+R27 to R36 come from three reviews of release 1.2's power recovery plan
+(Jolieta-TSORT Power Recovery, Release 1.2), which worked the cases below
+through the plan and the RTL and found no fault; the rows record the cases
+and the weaknesses that they named.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -267,3 +271,96 @@ The findings and their fixes are listed below.
        6.4).
      - The tile's stand-alone bench, ``test=sweep`` at every entry (sign-off
        mutants, run tile-bench-1); ``check-entry-gating``; ``check-power``.
+   * - R27
+     - A register that must load in a cycle in which the enqueue isolation
+       holds its data low, or in which the data is undefined.
+     - high
+     - None needed: ``enq_data`` reaches only the lane's enqueue register,
+       which loads only with ``enq_valid`` and ``enq_ready`` high, when the
+       isolation passes the data unchanged. Every register behind it loads
+       from it only with ``input_valid``.
+     - Bench, all tests, on the RTL and on the final netlists (sign-off
+       bench and gatesim); sign-off equiv of both final netlists.
+   * - R28
+     - A clock gate of a whole register word that stays closed in scan
+       shift, or a register that loses its gate when a word is split.
+     - medium
+     - Every gate's test enable is tied to ``scan_en`` by the layout's scan
+       step, whatever the number of gates; the enables are the RTL's.
+     - ``check-scan`` (every chain shifts) and ``check-gating`` on the final
+       netlists.
+   * - R29
+     - A synchronous reset while the gate of a register word is closed, for
+       example a group's counter while its lane is idle.
+     - high
+     - None needed: synthesis puts the reset into the gate's enable (the
+       counter's gate opens on ``!regs_rst_n``), as for release 1.1's gates.
+     - Bench ``test=resets`` on the final netlists (gatesim);
+       ``check-reset-x``; sign-off equiv.
+   * - R30
+     - MBIST with the isolation and the merged gates: the self-test must
+       keep its registers loading and the enqueue path still.
+     - medium
+     - None needed: MBIST holds ``enq_ready`` low and drives the memories
+       through the lane's test multiplexer; its registers keep their enables.
+     - Bench ``test=mbist`` on the RTL and the final netlist (gatesim).
+   * - R31
+     - The isolation gate drives the held wire to the first channel
+       repeater, which repair cannot buffer, and each ``enq_valid`` gets 32
+       more loads on its held wire at the pins.
+     - medium
+     - Repair sizes the gate as the driver of that wire (AND2x6 in the
+       trial build); the port budgets are judged at sign-off.
+     - Sign-off slack with the port budgets at SS, both modes; flat timing.
+   * - R32
+     - A clock gate of 32 flops gives a later gated clock, which the tree
+       balances by taking time from the late enables (from ``enq_valid`` and
+       the tile outputs).
+     - medium
+     - None in the plan; the tree and repair close the enables.
+     - Sign-off slack at SS and FF; flat timing across the tile boundary.
+   * - R33
+     - Power recovery in the tile would take slack from the tile's output
+       paths, which the lane side of the tile boundary relies on.
+     - medium
+     - The tile's power recovery was dropped: it gave 0.35 mW at full load
+       in a trial, for 22 ps of the tile's setup slack.
+     - Flat timing across the tile boundary (own check); the trial's figures
+       in run power-trial-1.
+   * - R34
+     - A count whose upper bits take only the low nibble's carry must still
+       equal the 32-bit increment in every cycle: 0x0000000F to 0x00000010,
+       0xFFFFFFFF to 0, an event in reset or in the first cycle after it, and
+       a register-port read in the cycle in which the count changes.
+     - high
+     - None needed: the upper bits load exactly when the increment carries
+       out of bit 3, in the same process and edge as the low bits, and the
+       response word loads once at the accepting edge.
+     - Bench ``test=registers`` and ``test=resets`` on the RTL and the final
+       netlist (gatesim); sign-off equiv of the final netlist.
+   * - R35
+     - A tile entry's data word behind a second gate that stays closed in a
+       cycle in which the word must load: insertion with and without a pop,
+       at the head and tail entries, beside an empty neighbour, in reset.
+     - high
+     - None needed: the inner gate's enable is the word's own load condition
+       (new, right or left data taken), built from the same comparator
+       outputs as the data multiplexer; the valid flop and its reset stay on
+       the entry gate, and scan shift opens both gate levels.
+     - Sign-off equiv of the tile's final netlist and CI's proof of the
+       placed tile; bench on the final netlists (gatesim); ``check-scan``;
+       ``check-reset-x``.
+   * - R36
+     - The inner gate's enable, from the key comparators, has some 80 to
+       110 ps less than the loop's data path, the tile's clock insertion grew
+       by about 23 ps, and the power check's bad input held only the
+       instantiated gates open, which no longer pushed the idle figure over
+       its limit (9.75 % against 15 % on the new tile).
+     - medium
+     - The loop's budget names the inner gate (Jolieta-TSORT Specification,
+       section 9.1). Holding every gate of the tile open breaks the function
+       (the data words lose their hold), so the bad input keeps the tile and
+       entry gates open and is judged against an idle limit of 5 %; it is
+       a weaker bad input than release 1.1's.
+     - Sign-off slack of the tile and the top, flat timing across the tile
+       boundary; ``check-power-bad``.

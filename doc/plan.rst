@@ -273,6 +273,14 @@ on-chip variation                  30 ps
 total, of 1,250 ps                 580 ps
 =================================  ========
 
+From release 1.2 the data word of an entry is clocked through a second gate
+behind the entry gate, whose enable is the word's load condition (new, left
+or right data taken). That enable leaves the loop after the select logic and
+must be set up at the inner gate, whose clock arrives one gate delay before
+the data flops' and whose setup is about 85 ps against a flop's 37 ps, so it
+has some 80 to 110 ps less than the loop above (Jolieta-TSORT Power
+Recovery, Release 1.2, section 3.4). Sign-off times it with the rest.
+
 Most cells stay RVT and LVT. SLVT is held to at most 25 % of the cells at each
 level.
 

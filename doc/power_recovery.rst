@@ -11,9 +11,11 @@ mW at full load (release 1.1: 6.777 and 90.584 mW, run release-1.1-2). The
 changes follow the causes found in run power-analysis-1, which also sets
 the goals: 4.3 mW idle and 87.9 mW at full load from the power check, and
 the sign-off command's ``power_mw`` at most 8.40 mW for the tile and 105.0
-mW for the top. Three changes are made, one in the RTL, one in synthesis
-and one in the tile's layout flow. Each is described below with what it
-should save, what it costs and why every register keeps its function.
+mW for the top. Five changes are made: two in the RTL, two in synthesis and
+one in the tile's clock tree. Each is described below with what it should
+save, what it costs and why every register keeps its function. The plan's
+first version also gave the tile a power recovery step, which trials
+dropped (section 5); run power-trial-1 records the trials.
 
 2. Enqueue isolation
 ====================
@@ -87,19 +89,90 @@ trees that layout now builds behind the larger gates, which run only while
 the gates are open. The cost is a larger fanout behind each gate and a
 later gated clock, which the tree builder balances.
 
-4. Tile power recovery
-======================
+3.4 Data gates behind the tile's entry gates
+--------------------------------------------
 
-After the tile's clock tree and its setup repair, the layout flow gives
-the setup slack beyond 35 ps to power: cells off the critical paths are made
-smaller (``repair_timing -recover_power``), and hold is repaired after. Run
-release-1.1-2's tile lost 12 ps from the tree to global route and closed at
-+75.2 ps at sign-off, so the recovery should leave the tile 20 to 35 ps at
-sign-off. The tiles' logic draws 19.2 mW at full load, about 11 mW of it in
-cells of size x2 and up; the estimate is 1 to 3 mW at full load. No
-register, gate or port changes, and equivalence covers the netlist.
+An entry gate of the tile opens at every insertion for every valid entry
+(its enable is ``insert & left_valid``, or ``pop & valid``), because the
+comparators that decide whether the entry moves are too late for it. At
+full load the arrays are full and about 81 of the 128 entries move at an
+insertion, so about a third of the data flops' clock edges load the value
+that they hold. For the tile alone, synthesis now puts a gate behind each
+entry gate for the entry's 32 data bits, whose enable is the data word's own
+load condition (new, right or left data taken); the valid flop stays on the
+entry gate. A trial synthesis gave the tile 269 gates instead of 139 and
+2,348 fewer cells, since the data words' hold multiplexers go, and in a
+layout trial the eight tiles drew 65.3 mW at full load instead of 80.8 mW.
+The enables are the RTL's, the equivalence proof of the tile covers the
+netlist, and the layout's scan step opens both gate levels with
+``scan_en``. The cost is a second gate delay in the data flops' clock,
+which the tree balances, and the inner gate's enable, which comes from the
+comparators and must be set up at the inner gate. With 12 % fewer cells the tile
+would have come out smaller from its utilization target, and the top's die
+with it, which crowded the memories' pins until the top's router failed, so
+the tile keeps release 1.1's core (110.700 x 55.350 um). The top keeps one
+level of gates, as in release 1.1.
 
-5. Left unchanged
+4. Event counters
+=================
+
+4.1 Change
+----------
+
+Each lane's ``ENQ_COUNT`` and ``DEQ_COUNT`` (``tsort_regs``) count every
+event in bits 3:0 and take the carry into bits 31:4 only on an event with
+bits 3:0 all ones, in the same process as before. Synthesis then gates the
+upper 28 bits with an enable that opens once in 16 events. ``REFILL_COUNT``
+counts rarely and stays as it was.
+
+4.2 Function
+------------
+
+On an event the low nibble loads its increment, and the upper bits load
+theirs exactly when the low nibble wraps, which is when the 32-bit
+increment carries out of bit 3; without an event both hold, and in reset
+both clear. Every bit's next state is therefore release 1.1's, and the
+count is read as before.
+
+4.3 Saving and cost
+-------------------
+
+At full load both counters of every lane count in every cycle, and their
+512 flops drew 0.57 mW (run power-analysis-1, section 3, registers by
+name). With the upper bits clocked once in 16 cycles, about 0.45 mW should
+be saved at full load, nothing idle. The cost is one more clock gate a
+counter and a four-input AND in its enable.
+
+5. Tile clock tree
+==================
+
+The tile's tree builder gathers up to 32 sinks within 30 um under a leaf
+buffer, against 24 within 20 um in release 1.1. The tile's tree then has 63
+buffers instead of 90 and its entry gates keep their size. In the trials
+this gave 0.45 mW at full load across the eight tiles, with the flow's
+setup slack rising from +64.7 to +77.6 ps. The plan's first version gave
+the tile a power recovery step after its setup repair instead, keeping 35
+ps; in a trial it made 741 cells smaller for 0.35 mW at full load (wires
+not counted) and cost 22 ps of the flow's setup slack, and the review named
+the risk to the tile's output paths, so it was dropped. Trials of the tree
+that aimed at sharper or softer edges at the registers, of smaller or RVT
+tree buffers, or of entry gates limited in size all built trees behind the
+entry gates or raised the tiles' power by up to 5 mW.
+
+The top keeps clusters of 24 within 20 um: with 32 within 30 um its tree
+drew 0.03 mW less at full load and its setup slack fell (run
+power-trial-1).
+
+6. Tile power in the top's IR
+=============================
+
+The top's IR counts each tile copy at ``macro_mw.tsort_tile`` of the top's
+configuration, which must cover the busiest copy at full load (own check
+tile power). With the data gates the busiest copy drew 8.14 mW in a layout
+trial (flow extraction) against 10.07 mW in release 1.1, so the figure goes
+from 10.1 to 8.6 mW.
+
+7. Left unchanged
 =================
 
 A lane clock gate that would stop the top's tree below each idle lane could
@@ -110,7 +183,7 @@ miss the goals. The tile's entry gates stay as they are, since their gated
 nets' switching is set by the number of entries moved, and so do the data
 flops, whose clocking is the insertion array's function.
 
-6. Verification
+8. Verification
 ===============
 
 The locked bench runs on the folded RTL with the isolation, at both levels,

@@ -301,8 +301,10 @@ Target                          Bad input                                   Expe
                                 reset
 ``check-scan-bad``              one good chain, one behind a gate whose     chain 1 never arrives,      1
                                 test enable is tied low, one cut            chain 2 broken
-``check-power-bad``             the tile netlist with its tile and entry    idle and partial over       1
-                                clock gates held open (a sed script)        their limits
+``check-power-bad``             the tile netlist with its tile and entry    idle over a limit of 5 %    1
+                                clock gates held open (a sed script)        (9.75 %)
+``check-power-goals-bad``       the power check's figures of run            idle and full load over     1
+                                release-1.1-2                               their goals
 ``check-tile-power-bad``        a power log whose second tile copy draws    10.95 mW over the           1
                                 10.95 mW                                    configured 10.1 mW
 ``check-flat-timing-bad``       an input register and two copies of a       setup missed at SS          1
@@ -439,9 +441,11 @@ release-1 and release-1.1 caught 29 of 30 mutants and 19 of 20 in the
 control draw, with the top's bench alone. The two survivors both force the
 enable of an entry's clock gate (``rtl/tile_entry.sv`` line 46:
 ``insert & left_valid`` in entry 5 and ``pop & valid`` in entry 98 stuck at
-1). The entry registers hold their value through their own next-state logic,
-so a gate that opens too often changes only the bits of an entry that is
-empty and stays empty. Inside the top these never reach a port, because the
+1). In the RTL the entry registers hold their value through their own
+next-state logic, so a gate that opens too often changes only the bits of an
+entry that is empty and stays empty. (From release 1.2 the tile's netlist
+holds the data words by a second gate behind each entry gate instead of a
+hold multiplexer; the mutants and these checks act on the RTL.) Inside the top these never reach a port, because the
 lane takes the tile's ``head_data`` only with ``head_valid``.
 
 At the tile's own ports they do: ``head_data`` shows the head register in
