@@ -16,6 +16,8 @@ POWER_REPORT_SPEF_TILE ?= $(BUILD)/signoff/tsort_tile/parasitics/TT.spef
 POWER_REPORT_SIGNOFF   := $(BUILD)/signoff/tsort_tile/report.json $(BUILD)/signoff/$(VIEW_TOP_SOURCE)/report.json
 RUN                    ?=
 COMMIT                 ?=
+# The power check's figures of the last release, shown beside the new ones
+POWER_PREVIOUS         ?= release-1.1-2 runs/data/release-1.1-2-power.log
 
 # The report reads a finished build and rebuilds nothing, so the inputs are
 # checked here rather than listed as prerequisites. The table is written on
@@ -38,5 +40,6 @@ power-report:
 	python3 scripts/power_table.py --log $(POWER_REPORT_WORK)/power.log --plan doc/plan.rst \
 	  --signoff tsort_tile $(word 1,$(POWER_REPORT_SIGNOFF)) --signoff tsort $(word 2,$(POWER_REPORT_SIGNOFF)) \
 	  --idle-max-pct $(IDLE_MAX_PCT) --partial-max-pct $(PARTIAL_MAX_PCT) \
-	  --run $(RUN) --commit $(COMMIT) --target power-report --out $(POWER_REPORT); \
+	  --run $(RUN) --commit $(COMMIT) --target power-report --out $(POWER_REPORT) \
+	  $(if $(POWER_PREVIOUS),--previous $(POWER_PREVIOUS)); \
 	exit $$status

@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--target", required=True, help="make target that writes the file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--previous", nargs=2, metavar=("RUN", "LOG"),
+                        help="an earlier release's power check log, shown beside this run")
     args = parser.parse_args()
 
     for path in [args.log, args.plan] + [report for _, report in args.signoff]:
@@ -348,6 +350,27 @@ def main():
         f"The sign-off drops come from the IR check of each level's sign-off, which {verdicts['tsort_tile']} "
         f"at the tile against {limits['tsort_tile']:g} % and {verdicts['tsort']} at the top against "
         f"{limits['tsort']:g} %, each at the power of its own run."))
+
+    # ------------------------------------------------------------------------
+    # Earlier release
+    # ------------------------------------------------------------------------
+    if args.previous:
+        previous_run, previous_log = args.previous
+        if not os.path.isfile(previous_log):
+            raise CheckError(f"missing input {previous_log}")
+        before, _ = read_log(previous_log)
+        out.append(title(f"5. Beside run {previous_run}"))
+        out.append(wrap(
+            f"The standard-cell power of each part is listed below beside that of run {previous_run}, "
+            f"measured by the same check with the same workloads, windows, annotation and corner, in mW."))
+        rows = []
+        for label, key in labels[:6]:
+            for run in RUNS:
+                old = number(before, f"power_{run}_{key}", previous_log)
+                new = parts[run][key]
+                rows.append([label, RUN_NAMES[run], mw(old), mw(new), f"{new - old:+.3f}",
+                             f"{100.0 * (new - old) / old:+.1f}" if old else ""])
+        out.append(table(["Part", "Workload", previous_run, args.run, "Change (mW)", "Change (%)"], rows))
 
     with open(args.out, "w") as handle:
         handle.write("\n\n".join(out) + "\n")
