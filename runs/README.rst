@@ -296,3 +296,26 @@ clocks. A dash means that the run did not reach that figure.
        bench: SIGNOFF PASS at all three, every own check passed, the tile's
        mutants 30 of 30 and 20 of 20; every other figure equal to
        release-1.1's; 121 minutes
+   * - power-analysis-1
+     - power of release 1.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - where the power of run release-1.1-2 goes, by level, part, cell kind,
+       size and threshold voltage: idle top tree 3.4 mW and enqueue data
+       2.0 mW; the tile's tree 2.26 mW a tile at full load; goals 4.3 mW
+       idle, 87.9 mW full load
+   * - power-trial-1
+     - layout trials, both levels (flow extraction)
+     - +32.1 (top, t11)
+     - 0
+     - +3.6 (top, t11, FF)
+     - 0
+     - --
+     - 15 tile and 12 top builds of release 1.2's changes, judged by the
+       power check on the flow's extraction: tile tree clusters of 32 within
+       30 um, data gates behind the entry gates (tiles 80.8 to 65.3 mW at
+       full load), release 1.1's tile outline kept after four top builds
+       failed at the memories' pins; t11: 73.4 mW full load, 3.9 mW idle

@@ -203,6 +203,18 @@ The table lists the builds of both levels.
      - 8.003
      - 73.266
      - 3.395
+   * - t6 to t10
+     - t5's tile, top with one gate level (section 4)
+     - failed
+     - --
+     - --
+     - --
+   * - t11
+     - as t6, the tile in release 1.1's outline
+     - +32.1, +3.6
+     - 7.964
+     - 73.367
+     - 3.881
 
 In t1 the tile's netlist was older than its extraction (the tile had been
 built again after the netlist was written), so 1,070 drivers had no
@@ -249,7 +261,11 @@ of the tile's cells out, so the tile shrank from 111.24 x 56.70 um to
 tile now keeps release 1.1's core (110.700 x 55.350 um, 45.7 % utilization
 at the start), and build t11 with it routed the top with no violation left:
 flow setup +32.1 ps and hold +3.6 ps at the top, +45.5 ps and +7.8 ps in the
-tile. t11 keeps t10's hard strips, which the build that routed had.
+tile. t11 keeps t10's hard strips, which the build that routed had. With
+the power check on the flow's extraction t11 drew 73.367 mW at full load
+(tiles 65.404 mW, top 7.964 mW, busiest copy 8.159 mW), 21.224 mW partial
+and 3.881 mW idle; the larger outline costs idle 0.49 mW against t5's tile
+in its smaller one. t11's settings are those of the release run.
 
 The power check's bad input, the tile with its tile and entry gates held
 open, no longer pushed the idle share over 15 % on the new tile (9.75 %),
