@@ -300,6 +300,13 @@ check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/
 	python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $< --settings flow/platform.mk flow/tile.mk \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
 
+# The same check with a core size that the tile does not have
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/netlist.v $(TILE_LEF)
+	sed 's/^export TILE_CORE_SIZE .*/export TILE_CORE_SIZE ?= 104.220 53.190/' flow/tile.mk > $(BUILD)/tsort_tile/tile_bad_core.mk
+	! python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $< --settings flow/platform.mk $(BUILD)/tsort_tile/tile_bad_core.mk \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
+
 # Testbench, design rules and mutants on the RTL
 .PHONY: bench bench-tile bench-top
 bench: bench-top bench-tile
@@ -340,7 +347,7 @@ include doc/integration.mk
 # The bench and the flow run side by side, each step in order within its group
 CI_BENCH_STEPS ?= bench-top formal-refill formal-refill-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
                   bench-tile-alone bench-tile-alone-bad
-CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan synth-top early
+CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan check-floorplan-bad synth-top early
 
 .PHONY: ci
 ci:

@@ -182,8 +182,12 @@ The first estimate gave a tile of about 24,000 cells and 3,400 flops, about
 3,100 um2 of cell area. At 128 entries the synthesized tile has 20,332 cells,
 4,557 flops and 3,186 um2 (run tile-synth-128). At the starting utilization
 of 52 % that needs a core of 6,127 um2, a 2:1 rectangle of 110.70 x 55.35 um
-on the site and row grid, in a die of 111.24 x 56.70 um. The size is redone
-from each synthesis. All pins lie on the long edge facing the spine.
+on the site and row grid, in a die of 111.24 x 56.70 um. From release 1.2
+the core stays at that size: the data gates behind the entry gates took 12 %
+of the cells out, and at 52 % the tile, the top's die and its channels would
+have shrunk until the top's router failed at the memories' pins (run
+power-trial-1). The tile then starts at 45.7 % utilization. All pins lie on
+the long edge facing the spine.
 The M6 band farthest from that edge, a third of the tile height, carries no
 tile wire or pin and is left to the top's enqueue and dequeue nets that pass
 over the tile.
@@ -389,7 +393,7 @@ IR drop: tile 0.6 %, top 1.8 %                     sign-off
 routing: tile M2-M6, top M2-M7, M8-M9 power        sign-off
 throughput of 6.4 G tags/s (bench figure)          sign-off
 cell ceiling of each level                         sign-off
-utilization 52 %, channels at most 10 um           own check
+tile core 110.70 x 55.35 um, channels 10 um max    own check
 M6 reservation, pin sides, macro orientation       own check
 SLVT share at most 25 % of cells, each level       own check
 at least 90 % of flops behind clock gates          own check

@@ -218,8 +218,20 @@ class Report:
 def check_utilization(report, design, macros, settings, netlist):
     core = sum(count * step * macros["_sites"][site] for site, _, _, count, step in design["rows"])
     area = netlist_area(netlist, macros)
-    target = float(settings["TILE_UTILIZATION"])
     start = 100.0 * area / core
+    given = settings.get("TILE_CORE_SIZE", "").split()
+    if given:
+        # A given core stands for the utilization target
+        rows = design["rows"]
+        width = max(x + count * step for _, x, _, count, step in rows) - min(x for _, x, _, _, _ in rows)
+        height = (max(y + macros["_sites"][site] for site, _, y, _, _ in rows)
+                  - min(y for _, _, y, _, _ in rows))
+        want = [float(value) for value in given]
+        report.check("core size", abs(width - want[0]) < 0.001 and abs(height - want[1]) < 0.001,
+                     f"core {width:.3f} x {height:.3f} um, given {want[0]:.3f} x {want[1]:.3f} um; "
+                     f"synthesized {area:.1f} um2 is {start:.2f} % of it")
+        return
+    target = float(settings["TILE_UTILIZATION"])
     report.check("utilization", abs(start - target) <= TOLERANCE_PCT,
                  f"synthesized {area:.1f} um2 on a core of {core:.1f} um2 is {start:.2f} %, "
                  f"target {target:.0f} %")
