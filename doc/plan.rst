@@ -236,11 +236,13 @@ top    M8     2.0          6.25        at 1.2 um the far tiles' VSS dropped 2.66
 top    M9     2.0          6.25        M9 reads 0.4 ohm a square
 =====  =====  ===========  ==========  ===========================================
 
-The top's sign-off counts each tile at 10.1 mW, the busiest copy of the
-top's full-load workload (10.07 mW), not at the 8.6 mW of the tile's own
-run, and each memory at 2 mW. With these straps the top dropped 1.52 % (VDD)
-and 1.47 % (VSS) of its 1.8 % at 107.6 mW, and the tile 0.22 % and 0.26 % of
-its 0.6 % at its own 8.6 mW (run release-1). The tile's current enters the
+The top's sign-off counts each tile at 8.6 mW, above the busiest copy of
+the top's full-load workload (8.16 mW), not at the 6.9 mW of the tile's own
+run, and each memory at 2 mW (release 1.1: 10.1 mW a tile, busiest copy
+10.07 mW). With these straps the top dropped 1.30 % (VDD) and 1.26 % (VSS)
+of its 1.8 % at 93.0 mW, and the tile 0.13 % and 0.16 % of its 0.6 % at its
+own 6.9 mW (run release-1.2; release 1.0 and 1.1: 1.52 % and 1.47 % at
+107.6 mW, 0.22 % and 0.26 % at 8.6 mW). The tile's current enters the
 top's grid along its M6 supply pins and runs to the nearest M7 strap of its
 net. At a 10.8 um M7 pitch that segment held 7.1 mV of a 12.9 mV worst drop,
 and at 5.4 um it holds 3.4 mV of 10.3 mV (run top-grid-1). The M7 straps are
@@ -350,17 +352,22 @@ corner, for the three workloads below.
      - every tile full, one enqueue and one dequeue on every group in every
        cycle, tags advancing from the last dequeued tag by a random increment,
        no refill
-     - reference; 8 entries a cycle
+     - reference; 8 entries a cycle; from release 1.2 at most 87.9 mW
    * - idle
      - every tile empty, no requests, no register access
-     - at most 15 % of full load; no memory enable asserts
+     - at most 15 % of full load; no memory enable asserts; from release 1.2
+       at most 4.5 mW
    * - partial
      - groups 0 and 4 at full rate, six groups empty
      - at most 40 % of full load
 
 The tile gate stops an empty tile, the entry gates stop empty entries, and the
 memory clocks are gated by their enables. At least 90 % of the flops sit behind
-a clock gate.
+a clock gate. From release 1.2 an entry's data word has a gate of its own
+behind the entry gate, and the enqueue data is held low at the pins while
+``enq_valid`` is low (Jolieta-TSORT Power Recovery, Release 1.2). The goals
+of release 1.2 are 87.9 mW at full load and 4.3 mW idle (run
+power-analysis-1).
 
 11. Test
 ========

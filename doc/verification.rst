@@ -48,11 +48,10 @@ entry-gating  gated clock edges in empty entries   ``entry_gating_RUN_violations
 ============  ===================================  ====================================  ==========
 
 Gating, SLVT share, reset and scan are judged for each level on its own
-netlist, and for the top of ECO 1 (level ``tsort_eco1``) on its netlist.
-Power and flat timing take both levels together, with the tile's netlist
-used for all eight copies, once with the released top and once with the
-ECO's top (``check-tile-power-eco``, ``check-flat-timing-eco``, which also
-run the power check on the ECO's top with its patched bench). Entry gating is judged on the RTL, in the
+netlist. Power and flat timing take both levels together, with the tile's
+netlist used for all eight copies, and the power goals read the power
+check's figures (at most 4.3 mW idle and 87.9 mW at full load, standard
+cells, from run power-analysis-1). Entry gating is judged on the RTL, in the
 bench's workload, partial and random (seed 1) runs, and ``RUN`` names the
 run (``workload``, ``partial``, ``random1``). The limit on judged cycles
 applies to runs in which the tiles insert.
@@ -358,7 +357,7 @@ Run                         Contents
 ``test=mbist``              MBIST passing, and failing on a stuck cell and a stuck mask bit
 ``test=resets``             each reset alone and both at minimum length, swept over a
                             register transfer, in mid-traffic and with full arrays
-``test=slot_stall``         ECO 1 only: ``SLOT_STALL`` set by a full slot and held, not set
+``test=slot_stall``         ``SLOT_STALL`` set by a full slot and held, not set
                             by a refill, a re-bin, a disabled tile or MBIST, cleared by a
                             read, a stall of one and two cycles swept against a read, and
                             the first read after each reset
