@@ -15,10 +15,9 @@ needs to place, supply, time and test it.
 ========
 
 ``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. From release 1.1 the top's views (``tsort*``) are
-those of ECO 1's top, which keeps release 1.0's ports, pins and outline;
-``make views VIEW_TOP_SOURCE=tsort`` gives release 1.0's. They are listed
-below.
+into ``build/views/``. Release 1.2's views (run release-1.2) keep release
+1.0's and 1.1's ports, pins and outline at both levels; the top carries ECO
+1's ``SLOT_STALL`` in its RTL. They are listed below.
 
 ===========  =============================================  ====================
 View         File                                           Level
@@ -50,7 +49,7 @@ runs before ``make views``.
 2. Outline and pins
 ===================
 
-The die of run release-1.1 (ECO 1's top, the outline of release 1.0) is
+The die of run release-1.2 (the outline of releases 1.0 and 1.1) is
 480.06 x 158.22 um, with its origin at the lower left corner and the block
 in R0. The enqueue pins lie on the west edge and
 the dequeue pins on the east edge, in groups with group 0 at the north end.
@@ -133,20 +132,21 @@ cancels. The chip's registers on port paths therefore see the budgets as
 stated when their clock arrives together with the block's port registers,
 that is, by the mean arrival below after the clock reaches the block's pin.
 Sign-off keeps every port register within 5 % of the period of this mean.
-The mean arrivals of run release-1.1 (ECO 1's top) in the functional mode,
-over 1,384 port registers on ``clk`` and 53 on ``hclk``, are listed below.
-Release 1.0's top had them 0.3 to 0.4 ps earlier on ``clk``.
+The mean arrivals of run release-1.2 in the functional mode are listed
+below, with release 1.1's (ECO 1's top) beside. Sign-off's port skew, the
+largest offset of a port register from its mean over the corners, is
+24.6 ps (release 1.1: 20.5 ps).
 
-=====  ======  =================  ======================================
-Clock  Corner  Mean arrival (ps)  Largest offset of a port register (ps)
-=====  ======  =================  ======================================
-clk    SS      423.7              19.8
-clk    TT      324.3              19.9
-clk    FF      268.3              20.5
-hclk   SS      93.8               3.4
-hclk   TT      67.0               2.5
-hclk   FF      52.2               1.9
-=====  ======  =================  ======================================
+=====  ======  =================  =============
+Clock  Corner  Mean arrival (ps)  Release 1.1
+=====  ======  =================  =============
+clk    SS      403.8              423.7
+clk    TT      303.0              324.3
+clk    FF      246.1              268.3
+hclk   SS      83.1               93.8
+hclk   TT      59.1               67.0
+hclk   FF      45.9               52.2
+=====  ======  =================  =============
 
 4.2 Budgets
 -----------
@@ -258,9 +258,10 @@ Bumps of the chip's grid whose pads lie outside the die are not used.
 
 .. include:: bumps.rst
 
-At the 107.6 mW that sign-off counts for the full-load workload at TT (run
-release-1.1, each tile at 10.1 mW and each memory at 2 mW) each rail carries
-about 154 mA at 0.7 V, some 10 mA for each of its 15 bumps.
+At the 93.0 mW that sign-off counts for the full-load workload at TT (run
+release-1.2, each tile at 8.6 mW and each memory at 2 mW) each rail carries
+about 133 mA at 0.7 V, some 9 mA for each of its 15 bumps (release 1.1:
+107.6 mW, 154 mA).
 
 6.3 IR drop
 -----------
@@ -270,22 +271,23 @@ power, which is 2.4 % at full-load power. The tile and top drops add, so
 the budget gives 0.6 % to the tile and 1.8 % to the top (Jolieta-TSORT
 Specification, section 8). Both are counted from ideal supplies at the M9
 feed points, so the drop in the package, the bumps and the chip's metal
-above M9 lies outside this budget. The drops that run release-1.1 measured
-at full load on ECO 1's top, the same as release 1.0's to 0.01 %, are
-listed below. The top's drop counts each tile at 10.1 mW, the
-busiest copy of the top's full-load workload, while the tile's own drop is
-taken at the 8.6 mW of the tile's own run.
+above M9 lies outside this budget. The drops that run release-1.2 measured
+at full load are listed below. The top's drop counts each tile at 8.6 mW,
+above the busiest copy of the top's full-load workload (8.16 mW), while the
+tile's own drop is taken at the 6.9 mW of the tile's own run. Release 1.1
+dropped 0.22 % and 0.26 % in the tile and 1.52 % and 1.47 % at the top.
 
 =====  ===============  ===========  ===========
 Level  Share of budget  VDD          VSS
 =====  ===============  ===========  ===========
-tile   0.6 %            0.22 %       0.26 %
-top    1.8 %            1.52 %       1.47 %
-sum    2.4 %            1.74 %       1.73 %
+tile   0.6 %            0.13 %       0.16 %
+top    1.8 %            1.30 %       1.26 %
+sum    2.4 %            1.43 %       1.42 %
 =====  ===============  ===========  ===========
 
 Scaled linearly to 1.25 times the full-load power, the worse rail would drop
-about 2.2 % of the 3 % (Jolieta-TSORT Power, section 4). The top's worst
+about 1.74 % of the 3 % (Jolieta-TSORT Power, section 4; release 1.1: about
+2.2 %). The top's worst
 points lie over tile ``g_group[4].u_tile`` (VDD) and ``g_group[3].u_tile``
 (VSS).
 
