@@ -319,3 +319,14 @@ clocks. A dash means that the run did not reach that figure.
        30 um, data gates behind the entry gates (tiles 80.8 to 65.3 mW at
        full load), release 1.1's tile outline kept after four top builds
        failed at the memories' pins; t11: 73.4 mW full load, 3.9 mW idle
+   * - release-1.2
+     - sign-off, both levels
+     - +56.8 / +42.5
+     - 0
+     - +7.5 / +5.2 (FF)
+     - 0
+     - 0
+     - clean build of c503e7d, release 1.2: SIGNOFF PASS at both levels,
+       every own check passed; standard cells 72.637 mW full load (90.584),
+       3.859 mW idle (6.777); flat +41.9 / +5.2 ps; stock-class markers
+       9,945 and 77,895; release bars PASS at both; 73 minutes

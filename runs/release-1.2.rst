@@ -13,8 +13,8 @@ with the default 8 threads and 8 sign-off cores: both levels synthesized,
 laid out and streamed to GDS, the whole sign-off of the tile and the top
 in turn, and every own check on the final netlists. It started at 06:05 UTC
 and took 1 hour 12 minutes 36 seconds (4,356 s). The record it wrote is the
-committed ``runs/signoff.csv``. The release bars and the hand-off ran on
-the same build afterwards (section 5).
+committed ``runs/signoff.csv``. The hand-off and the release bars ran on
+the same build afterwards (section 4).
 
 1. Verdicts
 ===========
@@ -167,7 +167,33 @@ top's worst setup paths, +42.5 ps, end at the lanes' key stage
 (``key_slot``, ``virtual_time``), as in release 1.0. The skew is 47.2 ps
 against the ECO's 65.6 ps.
 
-4. What was not run or not met
+4. Hand-off and release bars
+============================
+
+``make handoff RUN=release-1.2 COMMIT=c503e7d`` ran on the same build
+(19 minutes): the views of both levels with their stand-alone SDC, their
+read-back (pins of Liberty, LEF and netlist agree, 766 and 132; 12 sessions
+pass, the top's functional mode at SS with +58.48 ps setup and +17.70 ps
+hold at its ports), the power report, the integration tables and both
+pictures. Its power check gave the same figures as the own check; the
+committed ``doc/power.rst`` is written from that log by the generator of
+commit d097f29, which adds run release-1.1-2's figures beside.
+
+``make signoff-release`` was first started beside the hand-off and stopped
+at once, since both makes rewrote the same content stamp; it then ran alone
+after the hand-off (61 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1321 s
+           note: survivor 10 (all): rtl/tile_entry.sv:46: 'insert & left_valid' stuck at 1 in '!rst_n | (insert & left_valid)', in the logic of g_entry[5].u_entry.u_gate.enable
+           note: survivor 97 (control): rtl/tile_entry.sv:46: 'pop & valid' stuck at 1, in the logic of g_entry[98].u_entry.u_gate.enable
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tsort_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS tsort: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+5. What was not run or not met
 ==============================
 
 Nothing of the sign-off failed and ``tb/pending`` is empty. The tile's
