@@ -61,7 +61,7 @@ each ``enq_valid`` next to its pin.
 ----------
 
 Synthesis turns register enables into clock gates as before, but one gate
-now takes up to 32 bits that share an enable (``-max_bits 32``). Release 1.1
+now takes up to 32 bits that share an enable. Release 1.1
 left the count to cost and drive, which gave the top 733 gates of 2 to 6
 bits each; a trial synthesis of the folded RTL gives 319 gates for the
 same 4,652 gated flops.

@@ -51,7 +51,7 @@ tiles' figure is all eight copies at full load).
      - --
      - --
    * - v1
-     - aim of 60 ps at the registers (``-max_slew``)
+     - a slew aim of 60 ps at the registers, given explicitly
      - 305
      - +59.6, +9.3
      - 87.156
@@ -63,7 +63,7 @@ tiles' figure is all eight copies at full load).
      - 85.999
      - 94.594
    * - v5
-     - softer edges (``-load_ratio 1.0``)
+     - softer edges, the slew aim scaled by 1.0 over 0.6
      - 125
      - +48.2, +10.6
      - 81.893
@@ -87,7 +87,7 @@ tiles' figure is all eight copies at full load).
      - 80.775
      - 89.369
    * - v9
-     - as v6, sharper edges (``-load_ratio 0.45``)
+     - as v6, sharper edges, the slew aim scaled by 0.45 over 0.6
      - 403
      - +55.0, +11.4
      - 88.995
