@@ -22,7 +22,7 @@ the grid, not chance, made the difference.
 
 Below M8 the two grids differ only at eight M7 strap ends, which grow by 21
 to 97 nm to cover the wider M7 to M8 via arrays. The estimates lead wires
-round closed places (EST-0332 in the layout tool's log), so a few estimated
+round closed places (a note of the layout tool's log), so a few estimated
 routes and the repair's choices changed, and every later stage diverged
 from there. The shift itself is small. The loss of setup came from what the
 later stages did with it, as below.

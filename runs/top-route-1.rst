@@ -9,7 +9,7 @@ all on M4 and V4 along the pin edges of two memories (groups 2 and 6):
 
    391 Metal Spacing M4     106 Lef58SpacingEndOfLine M4
    100 Lef58EolKeepOut M4    77 Short M4
-   [WARNING DRT-9910] 784 violations are left after 7 rounds
+   784 violations left after 7 rounds of detailed routing
 
 Every net in the markers was a memory pin net. The memory's pins are
 24 nm squares on its edge, 24 nm from its own M4 supply stripes, and the
