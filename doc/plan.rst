@@ -179,33 +179,119 @@ hold at SS and FF, with 5 % on-chip variation.
 --------
 
 The first estimate gave a tile of about 24,000 cells and 3,400 flops, about
-3,100 um2 of cell area. At 128 entries the synthesized tile has 20,332 cells,
-4,557 flops and 3,186 um2 (run tile-synth-128). At the starting utilization
-of 52 % that needs a core of 6,127 um2, a 2:1 rectangle of 110.70 x 55.35 um
-on the site and row grid, in a die of 111.24 x 56.70 um. From release 1.2
-the core stays at that size: the data gates behind the entry gates took 12 %
-of the cells out, and at 52 % the tile, the top's die and its channels would
-have shrunk until the top's router failed at the memories' pins (run
-power-trial-1). The tile then starts at 45.7 % utilization. All pins lie on
-the long edge facing the spine.
-The M6 band farthest from that edge, a third of the tile height, carries no
-tile wire or pin and is left to the top's enqueue and dequeue nets that pass
-over the tile.
+3,100 um2 of cell area. At 128 entries the synthesized tile had 20,332 cells,
+4,557 flops and 3,186 um2 (run tile-synth-128). From release 1.2 each
+entry's data word has a clock gate of its own behind the entry gate, which
+takes 12 % of the cells out: the synthesized tile has 2,799.9 um2 of cell
+area (run area-trial-1).
+
+The core is taken from the synthesized cell area at the starting
+utilization of 52 %: 5,384.5 um2, as a 2:1 rectangle on the site and row
+grid. That is 192 rows (51.84 um) by 1,920 sites (103.68 um), 52.09 % at the
+start. The die adds 1.08 um on the spine edge for the pins and 0.27 um on
+the other edges, 104.22 x 53.19 um. All 132 signal pins lie on M5 on the
+long edge facing the spine, 0.576 um apart in five groups in data-flow
+order, spanning 9.76 to 92.12 um of the edge. The M6 band farthest from that
+edge, a third of the tile height (above 35.46 um), carries no tile wire or
+pin and is left to the top's enqueue and dequeue nets that pass over the
+tile.
+
+Release 1.2 held the tile at release 1.1's core (110.70 x 55.35 um, 45.7 %
+at the start), because at 52 % the top's router left 45 to 56 violations at
+the pins of two memories (run power-trial-1). The cause was the memories'
+place on the routing grid, not the outline (section 7.3).
 
 7.2 Top
 -------
 
 The tiles sit in two rows of four, the north row in R0 and the south row
-mirrored (MX), so that every tile's pins face the spine. Channels between
-tiles are at most 10 um. The spine runs west to east between the rows. Each
-column of the spine holds the lanes of its north and south tile, with their two
-memories side by side in the middle and pins facing their own lane; the
-memory height (33.6 um) sets the spine at 40.5 um. The AHB-Lite slave, the
-registers and the MBIST sit in the middle of the spine. Enqueue pins are on
-the west edge, dequeue pins on the east edge, AHB-Lite pins on the north edge.
-Each enqueue and dequeue net that passes over tiles gets one repeater in every
-channel it crosses, and runs on the tiles' reserved M6 band between them. With
-8.1 um channels the die is 480.06 x 158.22 um.
+mirrored (MX), so that every tile's pins face the spine. The spine runs west
+to east between the rows. Each column of the spine holds the lanes of its
+north and south tile, with their two memories side by side in the middle of
+the column and their pins facing their own lane. The AHB-Lite slave, the
+registers and the MBIST sit in a control region of 32.4 um in the middle of
+the spine. Enqueue pins are on the west edge, dequeue pins on the east edge,
+AHB-Lite pins on the north edge. Each enqueue and dequeue net that passes
+over tiles gets one repeater in every channel it crosses, and runs on the
+tiles' reserved M6 band between them.
+
+The sizes of the top are derived below from the tile, the memory and the
+data flow through the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Size
+     - Value
+     - Derivation
+   * - tile
+     - 104.22 x 53.19 um
+     - section 7.1
+   * - channel
+     - 8.1 um
+     - one port repeater column and the taps (15 sites); at most 10 um
+   * - die width
+     - 451.98 um
+     - 4 tiles, 3 channels and 5.4 um at the west and east edges for the
+       port pins and their repeaters
+   * - memory halo
+     - 1.08 um
+     - end caps and taps of the cut rows (four sites)
+   * - cross band
+     - 2.16 um
+     - 45 tile pins stand over a memory pair and its halos; each runs to
+       its lane on an M4 track of its own (0.048 um) above or below the pair
+   * - spine height
+     - 40.5 um
+     - memory 33.6 um, two halos and two bands give 40.08 um; rounded up to
+       150 rows, the memory centred with an equal band above and below
+   * - die height
+     - 151.20 um
+     - two tiles, the spine and 2.16 um at the north and south edges
+   * - die area
+     - 68,339 um2
+     - within the outline goal of 76,000 um2
+   * - control region
+     - 32.4 um
+     - its cells (about 765 um2 once routed) at the placement density of
+       0.60 need 31.5 um of the spine's height of 40.5 um
+
+The lanes need no more height: at 40.5 um each lane's cells (about 480
+um2 once routed) fill 28 to 48 % of its region. A taller spine would widen
+the bands only, lengthen every lane-to-tile wire of the row beyond and cost
+452 um2 of die for each um.
+
+7.3 Memory placement
+--------------------
+
+The memory (8.36 x 33.6 um) stands upright, its long edge across the spine,
+so that its 119 signal pins on that edge leave it on M4, the horizontal
+layer, towards their lane. The pins are 24 nm squares, 0.144 um apart, and
+each lies 24 nm from the memory's own M4 supply stripes, which run across
+the macro at the same height. The memory's M4 obstruction stops 0.1 um
+inside the pin edge, so the router sees free M4 between a pin and the
+stripes.
+
+Each memory's pin edge is placed by three rules:
+
+- midway between two top M5 straps, 2.7 um from each, so that no strap or
+  its vias stands in front of the pins;
+- midway between two M5 tracks;
+- 15 nm past a vertical (M1 and M3) track. Of the three places in every
+  0.144 um that meet the first two rules, only this one served both
+  orientations. With the edge 3 nm past a track, the router reached 47 and
+  50 of the 119 pins of the two mirrored memories so placed by a via from
+  M5 on the pin, and the M4 patch under that via ran into the 24 nm gap to
+  the supply stripes: 49 violations, every one at those two memories (run
+  area-trial-1, build t1). The same build with the rule routed with none
+  (build t2).
+
+The pins' heights lie on the centre lines of M4 tracks. A strip of 2.16 um
+in front of each memory's pins is kept free of cells (hard on either side
+of the end caps), so that every pin keeps room for its vias and the wires
+that leave it. The memory grid's M5 straps over the macro stand 1.35 um
+apart and at least 0.49 um from the pin edge.
 
 8. Power grid
 =============
@@ -400,7 +486,9 @@ IR drop: tile 0.6 %, top 1.8 %                     sign-off
 routing: tile M2-M6, top M2-M7, M8-M9 power        sign-off
 throughput of 6.4 G tags/s (bench figure)          sign-off
 cell ceiling of each level                         sign-off
-tile core 110.70 x 55.35 um, channels 10 um max    own check
+tile at 52 % utilization, 2:1, within 1 point     own check
+top sizes of section 7.2, channels 10 um max       own check
+memory pin edges and heights of section 7.3        own check
 M6 reservation, pin sides, macro orientation       own check
 SLVT share at most 25 % of cells, each level       own check
 at least 90 % of flops behind clock gates          own check

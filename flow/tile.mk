@@ -8,11 +8,9 @@ TILE_STAGES := floorplan power place cts grt route final
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The core comes from the synthesized cell area at the specification's
+# starting utilization, as a 2:1 rectangle on the row and site grid
 export TILE_UTILIZATION       ?= 52
-# Release 1.1's core, from 52 % of its synthesized area. The data gates of
-# release 1.2 take 12 % of the cells out, and the outline, the top's die and
-# its channels stay as released.
-export TILE_CORE_SIZE         ?= 110.700 55.350
 export TILE_ASPECT            ?= 2
 export TILE_MARGIN_SPINE      ?= 1.08
 export TILE_MARGIN_OTHER      ?= 0.27

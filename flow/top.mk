@@ -11,10 +11,14 @@ TOP_STAGES := floorplan power place cts grt route eco final
 export TOP_CHANNEL               ?= 8.1
 export TOP_MARGIN_WEST_EAST      ?= 5.4
 export TOP_MARGIN_NORTH_SOUTH    ?= 2.16
-export TOP_SPINE_HEIGHT          ?= 40.5
+# Each tile has 45 pins over its memory pair, and each runs to its lane on
+# an M4 track of its own in a band above or below the pair
+export TOP_SPINE_BAND            ?= 2.16
 export TOP_SRAM_GAP              ?= 2.16
 export TOP_MACRO_HALO            ?= 1.08
 export TOP_SRAM_PIN_CLEARANCE    ?= 2.16
+# A memory's pin edge stands this far past a vertical M1/M3 track
+export TOP_SRAM_PIN_PHASE        ?= 0.015
 export TOP_CONTROL_WIDTH         ?= 32.4
 export TOP_PIN_LAYER_WEST_EAST   ?= M6
 export TOP_PIN_LAYER_NORTH_SOUTH ?= M5

@@ -19,13 +19,9 @@ set core_target [expr {$cell_area * 100.0 / $::env(TILE_UTILIZATION)}]
 set aspect      $::env(TILE_ASPECT)
 
 # The outline keeps the aspect ratio on the row and site grid, so the start
-# utilization comes out within a row's worth of the target. A given core
-# size stands instead, for a tile that keeps its released outline.
+# utilization comes out within a row's worth of the target.
 set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-if {$::env(TILE_CORE_SIZE) ne ""} {
-  lassign $::env(TILE_CORE_SIZE) core_width core_height
-}
 
 set margin_spine $::env(TILE_MARGIN_SPINE)
 set margin_other $::env(TILE_MARGIN_OTHER)

@@ -38,7 +38,12 @@ set sram_height [to_microns [$sram_master getHeight]]
 set channel      $::env(TOP_CHANNEL)
 set margin_we    $::env(TOP_MARGIN_WEST_EAST)
 set margin_ns    $::env(TOP_MARGIN_NORTH_SOUTH)
-set spine_height $::env(TOP_SPINE_HEIGHT)
+
+# The spine holds the memory with its halos and a band above and below it,
+# in an even number of rows so that the memory stands in the middle
+set row_height [to_microns [[find_site $::env(KIT_SITE)] getHeight]]
+set spine_min [expr {$sram_height + 2 * $::env(TOP_MACRO_HALO) + 2 * $::env(TOP_SPINE_BAND)}]
+set spine_height [expr {ceil($spine_min / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 
 set die_width  [expr {2 * $margin_we + $columns * $tile_width + ($columns - 1) * $channel}]
 set die_height [expr {2 * $margin_ns + 2 * $tile_height + $spine_height}]
@@ -75,38 +80,65 @@ dict for {group inst} $tiles {
 # The north lane lies west of its memory (pins west, R0) and the south lane
 # east of its memory (pins east, MY)
 set sram_gap    $::env(TOP_SRAM_GAP)
-set sram_bottom [expr {$spine_bottom + ($spine_height - $sram_height) / 2.0}]
 
-# A memory's pins are tiny M4 squares on its edge, a few nm from its own M4
-# supply stripes. The router reached them only where the edge lies midway
-# between two M5 tracks and well clear of the top grid's M5 straps, so each
-# edge moves outwards to the middle between two straps (whose centres lie at
-# half a pitch) and then to the middle between two tracks.
+# Centred in the spine, with every pin on the centre line of an M4 track
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_origin [to_microns [lindex [$m4_grid getGridY] 0]]
+set m4_pitch  [expr {[to_microns [lindex [$m4_grid getGridY] 1]] - $m4_origin}]
+set pin_centre {}
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    lappend pin_centre [to_microns [[$mterm getBBox] yCenter]]
+  }
+}
+set pin_centre [tcl::mathfunc::min {*}$pin_centre]
+set sram_bottom [expr {$spine_bottom + ($spine_height - $sram_height) / 2.0}]
+set sram_bottom [expr {$m4_origin - $pin_centre + \
+  round(($sram_bottom + $pin_centre - $m4_origin) / $m4_pitch) * $m4_pitch}]
+
+# A memory's pins are 24 nm M4 squares on its edge, 24 nm from its own M4
+# supply stripes. Each pin edge stands midway between two top M5 straps (whose
+# centres lie at half a pitch) and midway between two M5 tracks. Of the three
+# such places in every 144 nm, the edge takes the one 15 nm past a vertical
+# M1/M3 track. With the edge 3 nm past a track instead, the router reached
+# 40 % of a mirrored memory's pins by a via from M5 on the pin, whose M4
+# patch ran into the supply stripes (run top-pins-1).
 set m5_grid [$block findTrackGrid [[$block getTech] findLayer M5]]
 set m5_origin [to_microns [lindex [$m5_grid getGridX] 0]]
 set m5_pitch  [expr {[to_microns [lindex [$m5_grid getGridX] 1]] - $m5_origin}]
+set m3_grid [$block findTrackGrid [[$block getTech] findLayer M3]]
+set m3_origin [to_microns [lindex [$m3_grid getGridX] 0]]
+set m3_pitch  [expr {[to_microns [lindex [$m3_grid getGridX] 1]] - $m3_origin}]
 set strap_pitch $::env(TOP_M5_STRAP_PITCH)
+set pin_phase   $::env(TOP_SRAM_PIN_PHASE)
 
-proc pin_edge {edge direction strap_pitch origin pitch} {
+proc pin_edge {edge direction} {
+  upvar strap_pitch strap_pitch m5_origin m5_origin m5_pitch m5_pitch
+  upvar m3_origin m3_origin m3_pitch m3_pitch pin_phase pin_phase
   if {$direction < 0} {
     set edge [expr {floor($edge / $strap_pitch) * $strap_pitch}]
   } else {
     set edge [expr {ceil($edge / $strap_pitch) * $strap_pitch}]
   }
-  set offset [expr {fmod($edge - $origin, $pitch)}]
-  return [expr {$edge - $offset + $pitch / 2.0}]
+  set edge [expr {$edge - fmod($edge - $m5_origin, $m5_pitch) + $m5_pitch / 2.0}]
+  for {set step 0} {$step < 3} {incr step} {
+    set past [expr {fmod($edge - $m3_origin, $m3_pitch)}]
+    if {abs($past - $pin_phase) < 0.001} {
+      return $edge
+    }
+    set edge [expr {$edge + $direction * $m5_pitch}]
+  }
+  error "no memory edge at $pin_phase um past an M3 track"
 }
 
 dict for {group inst} $memories {
   set column [expr {$group % $columns}]
   set middle [expr {[column_left $column] + $tile_width / 2.0}]
   if {$group < $columns} {
-    set edge [pin_edge [expr {$middle - $sram_gap / 2.0 - $sram_width}] -1 \
-      $strap_pitch $m5_origin $m5_pitch]
+    set edge [pin_edge [expr {$middle - $sram_gap / 2.0 - $sram_width}] -1]
     place_macro -macro_name [$inst getName] -location [list $edge $sram_bottom] -orientation R0
   } else {
-    set edge [pin_edge [expr {$middle + $sram_gap / 2.0 + $sram_width}] 1 \
-      $strap_pitch $m5_origin $m5_pitch]
+    set edge [pin_edge [expr {$middle + $sram_gap / 2.0 + $sram_width}] 1]
     place_macro -macro_name [$inst getName] -location [list [expr {$edge - $sram_width}] $sram_bottom] \
       -orientation MY
   }
