@@ -300,12 +300,32 @@ check-floorplan: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/
 	python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $< --settings flow/platform.mk flow/tile.mk \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
 
-# The same check with a core size that the tile does not have
+# The same check on the placed tile with its rows widened to release 1.2's
+# core width of 110.70 um (2,050 sites), 48.8 % at the start
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(BUILD)/tsort_tile/layout/place.def $(BUILD)/tsort_tile/synth/netlist.v $(TILE_LEF)
-	sed 's/^export TILE_CORE_SIZE .*/export TILE_CORE_SIZE ?= 104.220 53.190/' flow/tile.mk > $(BUILD)/tsort_tile/tile_bad_core.mk
-	! python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $< --settings flow/platform.mk $(BUILD)/tsort_tile/tile_bad_core.mk \
-	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
+	sed -E 's/^(ROW .* DO )[0-9]+( BY 1 STEP 54 0)/\12050\2/' $< > $(BUILD)/tsort_tile/place_wide_core.def
+	grep -q 'DO 2050 BY 1' $(BUILD)/tsort_tile/place_wide_core.def
+	! python3 $(FLOORPLAN_CHECK) --level tsort_tile --def $(BUILD)/tsort_tile/place_wide_core.def \
+	  --settings flow/platform.mk flow/tile.mk --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  --netlist $(BUILD)/tsort_tile/synth/netlist.v --abstract $(TILE_LEF)
+
+# The top's sizes, memory places, pins and chains on the placed top
+TOP_FLOORPLAN_INPUTS := $(BUILD)/tsort/layout/place.def $(BUILD)/tsort_tile/layout/place.def $(TILE_LEF)
+top_floorplan_check = python3 $(FLOORPLAN_CHECK) --level tsort --def $(1) --settings flow/platform.mk flow/top.mk \
+  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) --abstract $(TILE_LEF) --tile-def $(BUILD)/tsort_tile/layout/place.def
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_FLOORPLAN_INPUTS)
+	$(call top_floorplan_check,$<)
+
+# The same check with memory 4 moved 48 nm east, its pin edge 3 nm past an
+# M3 track as in the build that left violations at its pins
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(TOP_FLOORPLAN_INPUTS)
+	python3 scripts/move_component.py --def $< --name 'g_group\[4\].u_lane.u_sram.u_macro' --dx 0.048 \
+	  > $(BUILD)/tsort/place_memory_moved.def
+	! $(call top_floorplan_check,$(BUILD)/tsort/place_memory_moved.def)
 
 # Testbench, design rules and mutants on the RTL
 .PHONY: bench bench-tile bench-top

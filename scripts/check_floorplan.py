@@ -11,6 +11,8 @@ import sys
 CHAIN_LIMIT = 1024
 CHAIN_SPREAD = 1
 CHANNEL_LIMIT_UM = 10.0
+DIE_LIMIT_UM2 = 76000.0
+ON_GRID_UM = 0.0015
 TOLERANCE_PCT = 1.0
 ASPECT_TOLERANCE = 0.02
 
@@ -114,6 +116,9 @@ def read_def(path):
         count = int(match.group(4)) * int(match.group(5))
         step = max(int(match.group(6)), int(match.group(7))) / units
         design["rows"].append((match.group(1), x, y, count, step))
+    design["tracks"] = {}
+    for axis, start, step, layer in re.findall(r"^TRACKS (X|Y) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
+        design["tracks"].setdefault((layer, axis), (int(start) / units, int(step) / units))
     sections = def_sections(text)
 
     components = {}
@@ -219,18 +224,6 @@ def check_utilization(report, design, macros, settings, netlist):
     core = sum(count * step * macros["_sites"][site] for site, _, _, count, step in design["rows"])
     area = netlist_area(netlist, macros)
     start = 100.0 * area / core
-    given = settings.get("TILE_CORE_SIZE", "").split()
-    if given:
-        # A given core stands for the utilization target
-        rows = design["rows"]
-        width = max(x + count * step for _, x, _, count, step in rows) - min(x for _, x, _, _, _ in rows)
-        height = (max(y + macros["_sites"][site] for site, _, y, _, _ in rows)
-                  - min(y for _, _, y, _, _ in rows))
-        want = [float(value) for value in given]
-        report.check("core size", abs(width - want[0]) < 0.001 and abs(height - want[1]) < 0.001,
-                     f"core {width:.3f} x {height:.3f} um, given {want[0]:.3f} x {want[1]:.3f} um; "
-                     f"synthesized {area:.1f} um2 is {start:.2f} % of it")
-        return
     target = float(settings["TILE_UTILIZATION"])
     report.check("utilization", abs(start - target) <= TOLERANCE_PCT,
                  f"synthesized {area:.1f} um2 on a core of {core:.1f} um2 is {start:.2f} %, "
@@ -371,6 +364,85 @@ def check_macros(report, design, macros):
             faults.append(f"{name} {entry['orient']} faces away from lane {group}")
     report.check("memory pins", len(memories) == 8 and not faults,
                  f"{len(memories)} memories, {len(faults)} facing away from their lane {faults[:2]}")
+
+
+def off_grid(value, origin, pitch, phase=0.0):
+    """Distance of value from origin + phase + n * pitch."""
+    offset = (value - origin - phase) % pitch
+    return min(offset, pitch - offset)
+
+
+def check_top_sizes(report, design, macros, settings):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    tile_width, tile_height = macros["tsort_tile"]["size"]
+    sram_height = macros["fakeregfile_128x64"]["size"][1]
+    channel = float(settings["TOP_CHANNEL"])
+    margin_we = float(settings["TOP_MARGIN_WEST_EAST"])
+    margin_ns = float(settings["TOP_MARGIN_NORTH_SOUTH"])
+    halo = float(settings["TOP_MACRO_HALO"])
+    band = float(settings["TOP_SPINE_BAND"])
+    row_height = min(macros["_sites"].values())
+    minimum = sram_height + 2 * halo + 2 * band
+    spine = math.ceil(minimum / (2 * row_height) - 1e-6) * 2 * row_height
+    want_width = 2 * margin_we + 4 * tile_width + 3 * channel
+    want_height = 2 * margin_ns + 2 * tile_height + spine
+    report.check("die", abs(width - want_width) < 0.01 and abs(height - want_height) < 0.01
+                 and width * height <= DIE_LIMIT_UM2,
+                 f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), derived "
+                 f"{want_width:.3f} x {want_height:.3f} um, limit {DIE_LIMIT_UM2:.0f} um2")
+
+    tiles = [entry for entry in design["components"].values() if entry["master"] == "tsort_tile"]
+    middle = (die[1] + die[3]) / 2.0
+    south_top = max((entry["y"] + tile_height for entry in tiles if entry["y"] < middle), default=0.0)
+    north_bottom = min((entry["y"] for entry in tiles if entry["y"] > middle), default=0.0)
+    measured = north_bottom - south_top
+    report.check("spine", abs(measured - spine) < 0.01,
+                 f"spine {measured:.3f} um ({measured / row_height:.1f} rows), derived {spine:.3f} um: "
+                 f"the memory, two halos of {halo} um and two bands of {band} um ({minimum:.3f} um) "
+                 f"in an even number of rows")
+
+
+def check_memory_grid(report, design, macros, settings):
+    """Pin edges and pin heights of the memories against the routing grid."""
+    sram = macros["fakeregfile_128x64"]
+    sram_width, sram_height = sram["size"]
+    pin_centres = [(rect[1] + rect[3]) / 2.0 for _, use, _, rect in sram["pin_shapes"] if use == "SIGNAL"]
+    tracks = design["tracks"]
+    needed = [("M3", "X"), ("M5", "X"), ("M4", "Y")]
+    missing = [f"{layer} {axis}" for layer, axis in needed if (layer, axis) not in tracks]
+    if missing or not pin_centres:
+        report.check("memory grid", False, f"no tracks for {missing} or no memory pins in the LEF")
+        return
+    phase = float(settings["TOP_SRAM_PIN_PHASE"])
+    strap_pitch = float(settings["TOP_M5_STRAP_PITCH"])
+    m3_origin, m3_pitch = tracks[("M3", "X")]
+    m5_origin, m5_pitch = tracks[("M5", "X")]
+    m4_origin, m4_pitch = tracks[("M4", "Y")]
+    die = design["die"]
+    spine_middle = (die[1] + die[3]) / 2.0
+    faults = []
+    memories = {name: entry for name, entry in design["components"].items()
+                if entry["master"] == "fakeregfile_128x64"}
+    for name, entry in sorted(memories.items()):
+        # Pins on the west edge in N and FS, on the east edge mirrored
+        edge = entry["x"] if entry["orient"] in ("N", "FS") else entry["x"] + sram_width
+        lowest = entry["y"] + min(pin_centres)
+        reasons = []
+        if off_grid(edge, m3_origin, m3_pitch, phase) > ON_GRID_UM:
+            reasons.append(f"edge {edge:.3f} not {phase} um past an M3 track")
+        if off_grid(edge, m5_origin, m5_pitch, m5_pitch / 2.0) > ON_GRID_UM:
+            reasons.append(f"edge {edge:.3f} not midway between M5 tracks")
+        if off_grid(edge, 0.0, strap_pitch) > 3 * m5_pitch:
+            reasons.append(f"edge {edge:.3f} not midway between M5 straps")
+        if off_grid(lowest, m4_origin, m4_pitch) > ON_GRID_UM:
+            reasons.append(f"pins at {lowest:.3f} off the M4 tracks")
+        if abs(entry["y"] + sram_height / 2.0 - spine_middle) > m4_pitch:
+            reasons.append(f"centre {entry['y'] + sram_height / 2.0:.3f} off the spine's {spine_middle:.3f}")
+        if reasons:
+            faults.append(f"{name}: {', '.join(reasons)}")
+    report.check("memory grid", len(memories) == 8 and not faults,
+                 f"{len(memories)} memories, {len(faults)} off the pin-edge and pin-height rules {faults[:2]}")
 
 
 def lane_centre(design, group):
@@ -575,7 +647,9 @@ def main():
             tile = read_def(args.tile_def)
             for port, (length, _) in trace_chains(tile, macros, {})[0].items():
                 tile_chains[int(re.search(r"\[(\d+)\]", port).group(1))] = length
+        check_top_sizes(report, design, macros, settings)
         check_macros(report, design, macros)
+        check_memory_grid(report, design, macros, settings)
         check_pin_sides(report, design, TOP_SIDES)
         check_layers(report, design, settings, "TOP")
         check_scan(report, design, macros, tile_chains)

@@ -25,16 +25,17 @@ SLVT_MAX_PCT       := 25
 CHAIN_MAX_FLOPS    := 1024
 IDLE_MAX_PCT       := 15
 PARTIAL_MAX_PCT    := 40
-# Goals of release 1.2 from run power-analysis-1, standard cells in mW
-POWER_GOAL_IDLE_MW := 4.3
-POWER_GOAL_FULL_MW := 87.9
+# Standard cells in mW: no workload above release 1.2 (run release-1.2)
+POWER_GOAL_IDLE_MW    := 3.859
+POWER_GOAL_PARTIAL_MW := 21.027
+POWER_GOAL_FULL_MW    := 72.637
 
 # ============================================================================
 # Checks
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-power-goals check-tile-power \
-            check-flat-timing check-entry-gating
+            check-flat-timing check-entry-gating check-floorplan check-floorplan-top
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -166,7 +167,7 @@ check-power: $(call level_netlist,$(POWER_LEVEL),$(POWER_STAGE)) $(call level_ne
 .PHONY: check-power-goals
 check-power-goals: check-power
 	python3 scripts/check_power_goals.py --log $(CHECKS)/$(POWER_NAME).log \
-	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal full=$(POWER_GOAL_FULL_MW) --report partial \
+	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal partial=$(POWER_GOAL_PARTIAL_MW) --goal full=$(POWER_GOAL_FULL_MW) \
 	  | tee $(CHECKS)/$(POWER_NAME)_goals.log
 
 # The top's IR counts each tile at the power that its configuration gives the
@@ -230,7 +231,7 @@ endef
         check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
                 check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
-                check-entry-gating-bad
+                check-entry-gating-bad check-floorplan-bad check-floorplan-top-bad
 
 check-gating-bad:
 	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
@@ -300,12 +301,12 @@ check-power-bad: $(BUILD)/tsort/synth/netlist.v $(BUILD)/tsort_tile/synth/netlis
 	$(call expect_exit,power,1,python3 scripts/check_power.py $(power_options) --netlist $< \
 	  --block $(BAD)/tsort_tile_gates_open.v --work $(BAD)/power --idle-max-pct $(BAD_IDLE_MAX_PCT))
 
-# Release 1.1's figures, above both goals
+# Release 1.1's figures, above every goal
 .PHONY: check-power-goals-bad
 check-power-goals-bad:
 	$(call expect_exit,power_goals,1,python3 scripts/check_power_goals.py \
 	  --log tests/cases/power_goals/release_1_1.log \
-	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal full=$(POWER_GOAL_FULL_MW) --report partial)
+	  --goal idle=$(POWER_GOAL_IDLE_MW) --goal partial=$(POWER_GOAL_PARTIAL_MW) --goal full=$(POWER_GOAL_FULL_MW))
 
 # A copy drawing more than the configured tile power
 check-tile-power-bad:
