@@ -385,7 +385,7 @@ FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks $(FINAL_CHECKS)
+	$(MAKE) -k own-checks check-floorplan-top-bad $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(SIGNOFF_OUT)/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
