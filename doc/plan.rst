@@ -220,7 +220,7 @@ data flow through the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 60
+   :widths: 24 16 60
 
    * - Size
      - Value
@@ -230,37 +230,47 @@ data flow through the spine.
      - section 7.1
    * - channel
      - 8.1 um
-     - one port repeater column and the taps (15 sites); at most 10 um
+     - 150 sites: a column of port repeaters for the enqueue and dequeue
+       nets that cross it, and the taps; at most 10 um
+   * - west and east margins
+     - 5.184 um
+     - the port pins and their repeaters; 96 sites and 108 M5 tracks, so
+       that every tile and every tile pin lies on the top's M5 tracks
    * - die width
-     - 451.98 um
-     - 4 tiles, 3 channels and 5.4 um at the west and east edges for the
-       port pins and their repeaters
+     - 451.548 um
+     - 4 tiles, 3 channels and the two margins
    * - memory halo
      - 1.08 um
-     - end caps and taps of the cut rows (four sites)
+     - four rows (20 sites) for the end caps and taps of the cut rows
    * - cross band
-     - 2.16 um
-     - 45 tile pins stand over a memory pair and its halos; each runs to
-       its lane on an M4 track of its own (0.048 um) above or below the pair
+     - 4.368 um
+     - a lane lies on one side of its memory pair, so up to 91 of its
+       tile's 132 pins (82 to 91 by column) lie beyond the pair; each gets
+       an M4 track of its own (0.048 um) in the band between the pair and
+       that tile
    * - spine height
-     - 40.5 um
-     - memory 33.6 um, two halos and two bands give 40.08 um; rounded up to
-       150 rows, the memory centred with an equal band above and below
+     - 44.55 um
+     - memory 33.6 um, two halos and two bands give 44.496 um, rounded up to
+       165 rows; the memory is centred with its pins on M4 tracks
    * - die height
-     - 151.20 um
+     - 155.25 um
      - two tiles, the spine and 2.16 um at the north and south edges
    * - die area
-     - 68,339 um2
-     - within the outline goal of 76,000 um2
+     - 70,103 um2
+     - within the outline goal of 76,000 um2 (release 1.2 75,955 um2)
    * - control region
      - 32.4 um
      - its cells (about 765 um2 once routed) at the placement density of
-       0.60 need 31.5 um of the spine's height of 40.5 um
+       0.60 need 28.6 um at the spine's height
 
-The lanes need no more height: at 40.5 um each lane's cells (about 480
-um2 once routed) fill 28 to 48 % of its region. A taller spine would widen
-the bands only, lengthen every lane-to-tile wire of the row beyond and cost
-452 um2 of die for each um.
+The crossing wires are the binding demand. M6 over the memories carries
+the spine's own east-west nets (registers, counters and MBIST to the lanes)
+and whatever crossings the router puts there; with the bands at 2.16 um
+(40.5 um spine), 250 to 352 nets crossed each memory on M6, about three quarters
+of the tracks left between the top's M6 straps, and the tightest places of
+global routing lay over the memories (run area-trial-1). The lanes need no
+more height: each lane's cells (about 480 um2 once routed) fill under half
+of its region. Each um of spine costs 452 um2 of die.
 
 7.3 Memory placement
 --------------------
@@ -291,7 +301,8 @@ The pins' heights lie on the centre lines of M4 tracks. A strip of 2.16 um
 in front of each memory's pins is kept free of cells (hard on either side
 of the end caps), so that every pin keeps room for its vias and the wires
 that leave it. The memory grid's M5 straps over the macro stand 1.35 um
-apart and at least 0.49 um from the pin edge.
+apart and at least 0.49 um from the pin edge, and the top's nearest M5
+strap stands 2.7 um in front of the pins, beyond the strip.
 
 8. Power grid
 =============

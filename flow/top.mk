@@ -9,11 +9,13 @@ TOP_STAGES := floorplan power place cts grt route eco final
 # Floorplan
 # ----------------------------------------------------------------------------
 export TOP_CHANNEL               ?= 8.1
-export TOP_MARGIN_WEST_EAST      ?= 5.4
+# 96 sites and 108 M5 tracks, so that every tile pin lies on a top M5 track
+export TOP_MARGIN_WEST_EAST      ?= 5.184
 export TOP_MARGIN_NORTH_SOUTH    ?= 2.16
-# Each tile has 45 pins over its memory pair, and each runs to its lane on
-# an M4 track of its own in a band above or below the pair
-export TOP_SPINE_BAND            ?= 2.16
+# Up to 91 of a tile's pins lie beyond its memory pair from its lane; each
+# crosses the pair on an M4 track of its own in the band between the pair
+# and that tile, and M6 over the memories is left to the spine's own nets
+export TOP_SPINE_BAND            ?= 4.368
 export TOP_SRAM_GAP              ?= 2.16
 export TOP_MACRO_HALO            ?= 1.08
 export TOP_SRAM_PIN_CLEARANCE    ?= 2.16

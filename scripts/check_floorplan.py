@@ -384,7 +384,7 @@ def check_top_sizes(report, design, macros, settings):
     band = float(settings["TOP_SPINE_BAND"])
     row_height = min(macros["_sites"].values())
     minimum = sram_height + 2 * halo + 2 * band
-    spine = math.ceil(minimum / (2 * row_height) - 1e-6) * 2 * row_height
+    spine = math.ceil(minimum / row_height - 1e-6) * row_height
     want_width = 2 * margin_we + 4 * tile_width + 3 * channel
     want_height = 2 * margin_ns + 2 * tile_height + spine
     report.check("die", abs(width - want_width) < 0.01 and abs(height - want_height) < 0.01
@@ -400,7 +400,55 @@ def check_top_sizes(report, design, macros, settings):
     report.check("spine", abs(measured - spine) < 0.01,
                  f"spine {measured:.3f} um ({measured / row_height:.1f} rows), derived {spine:.3f} um: "
                  f"the memory, two halos of {halo} um and two bands of {band} um ({minimum:.3f} um) "
-                 f"in an even number of rows")
+                 f"in whole rows")
+
+
+def check_tile_pins(report, design, macros, settings):
+    """Tile pins on the top's M5 tracks, and the band against the pins that
+    cross each memory pair to reach their lane."""
+    tile = macros["tsort_tile"]
+    sram_width = macros["fakeregfile_128x64"]["size"][0]
+    tracks = design["tracks"]
+    if ("M5", "X") not in tracks or ("M4", "Y") not in tracks or not tile["pin_shapes"]:
+        report.check("tile pins", False, "no M5 or M4 tracks in the DEF, or no pins in the tile LEF")
+        return
+    m5_origin, m5_pitch = tracks[("M5", "X")]
+    m4_pitch = tracks[("M4", "Y")][1]
+    halo = float(settings["TOP_MACRO_HALO"])
+    band = float(settings["TOP_SPINE_BAND"])
+    centres = [(rect[0] + rect[2]) / 2.0 for _, use, layer, rect in tile["pin_shapes"]
+               if use not in ("POWER", "GROUND") and layer == "M5"]
+    components = design["components"]
+
+    def instance(kind, group):
+        pattern = re.compile(rf"g_group\\?\[{group}\\?\]\.u_(tile|lane\.u_sram\.u_macro)$")
+        return next((entry for name, entry in components.items()
+                     if pattern.match(name) and entry["master"] == kind), None)
+
+    off = 0
+    crossing = []
+    for group in range(8):
+        entry = instance("tsort_tile", group)
+        if entry is None:
+            report.check("tile pins", False, f"no tile of group {group}")
+            return
+        # Mirroring about the x axis keeps the pins' x
+        off += sum(1 for x in centres if off_grid(entry["x"] + x, m5_origin, m5_pitch) > ON_GRID_UM)
+        memory = instance("fakeregfile_128x64", group)
+        if memory is None:
+            report.check("tile pins", False, f"no memory of group {group}")
+            return
+        if memory["orient"] in ("N", "FS"):
+            beyond = sum(1 for x in centres if entry["x"] + x > memory["x"] - halo)
+        else:
+            beyond = sum(1 for x in centres if entry["x"] + x < memory["x"] + sram_width + halo)
+        crossing.append(beyond)
+    report.check("tile pins on tracks", off == 0,
+                 f"{8 * len(centres)} tile pins, {off} off the top's M5 tracks")
+    need = max(crossing) * m4_pitch
+    report.check("cross bands", need <= band + 0.001,
+                 f"up to {max(crossing)} tile pins lie beyond their memory pair from their lane "
+                 f"({min(crossing)} to {max(crossing)}), {need:.3f} um of M4 tracks, band {band} um")
 
 
 def check_memory_grid(report, design, macros, settings):
@@ -650,6 +698,7 @@ def main():
         check_top_sizes(report, design, macros, settings)
         check_macros(report, design, macros)
         check_memory_grid(report, design, macros, settings)
+        check_tile_pins(report, design, macros, settings)
         check_pin_sides(report, design, TOP_SIDES)
         check_layers(report, design, settings, "TOP")
         check_scan(report, design, macros, tile_chains)

@@ -40,10 +40,10 @@ set margin_we    $::env(TOP_MARGIN_WEST_EAST)
 set margin_ns    $::env(TOP_MARGIN_NORTH_SOUTH)
 
 # The spine holds the memory with its halos and a band above and below it,
-# in an even number of rows so that the memory stands in the middle
+# in whole rows
 set row_height [to_microns [[find_site $::env(KIT_SITE)] getHeight]]
 set spine_min [expr {$sram_height + 2 * $::env(TOP_MACRO_HALO) + 2 * $::env(TOP_SPINE_BAND)}]
-set spine_height [expr {ceil($spine_min / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+set spine_height [expr {ceil($spine_min / $row_height - 1e-6) * $row_height}]
 
 set die_width  [expr {2 * $margin_we + $columns * $tile_width + ($columns - 1) * $channel}]
 set die_height [expr {2 * $margin_ns + 2 * $tile_height + $spine_height}]
