@@ -12,6 +12,16 @@ R27 to R36 come from three reviews of release 1.2's power recovery plan
 (Jolieta-TSORT Power Recovery, Release 1.2), which worked the cases below
 through the plan and the RTL and found no fault; the rows record the cases
 and the weaknesses that they named.
+R37 comes from the layout runs of release 1.3's area recovery (run
+area-trial-1). R38 to R40 come from a review of its floorplan plan
+(Jolieta-TSORT Specification, section 7), which worked through it the
+enqueue and dequeue nets over a shorter tile, the tile's pins against the
+spine, the refill and key paths across the spine, IR drop over the smaller
+tile, the memories' pins against the straps, the top's clock tree and every
+derived size. The nets over the tiles (at most 170 of the band's 277 M6
+tracks, the longest output path about 342 ps of 655 ps), the refill and key
+paths (about 190 ps of a 625 ps half period), the IR drop (tile about
+0.23 % at 8.6 mW, top about 1.33 %) and the memories' pins showed no fault.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -364,3 +374,44 @@ The findings and their fixes are listed below.
        a weaker bad input than release 1.1's.
      - Sign-off slack of the tile and the top, flat timing across the tile
        boundary; ``check-power-bad``.
+   * - R37
+     - The 52 % tile narrows each spine column by 7 um and moves the
+       memories, which stand in the middle of their columns: two mirrored
+       memories' pin edges came to lie 3 nm past a vertical M1/M3 track, and
+       the router reached 47 and 50 of their 119 pins by a via from M5 on
+       the pin, whose M4 patch ran into the memory's own supply stripes, 24 nm
+       inside the pin (49 markers).
+     - high
+     - Each memory's pin edge stands midway between two M5 tracks and 15 nm
+       past an M3 track, and its pins on M4 track centres (section 7.3).
+     - Own check floorplan of the top (memory grid) and its bad input with a
+       memory moved 48 nm; run area-trial-1 (t1 failed, t2 and t3 routed
+       with no marker); sign-off drc and routing.
+   * - R38
+     - A lane lies on one side of its memory pair, so 82 to 91 of its
+       tile's 132 pins lie beyond the pair and must cross it, against bands
+       sized for the 45 pins over the pair (2.16 um, 45 M4 tracks): at least
+       27 tracks short in every band, and the crossings fell on M6 over the
+       memories (250 to 352 nets at each).
+     - high
+     - Each band holds an M4 track for each crossing pin, 4.368 um for 91;
+       the spine is 44.55 um (section 7.2).
+     - Own check floorplan of the top (cross bands, spine); run
+       area-trial-1, t3 (crossings on M6 over the memories 228 to 320, in
+       the bands 93 to 112).
+   * - R39
+     - With a west margin of 5.4 um (112.5 M5 tracks) every tile pin lies
+       midway between two of the top's M5 tracks.
+     - medium
+     - The macro placer had moved each tile 24 nm onto the grid, so the
+       layouts had their pins on tracks and margins of 5.424 and 5.376 um;
+       both margins are now 5.184 um (96 sites, 108 M5 tracks).
+     - Own check floorplan of the top (tile pins on tracks, die).
+   * - R40
+     - The plan gave the channel as 15 sites (0.81 um) for 8.1 um and the
+       memory halo as four sites for 1.08 um, and rounded a 40.08 um spine up
+       to 150 rows where 149 suffice.
+     - low
+     - Channel 150 sites, halo four rows (20 sites); the spine is rounded up
+       to whole rows.
+     - Own check floorplan of the top (spine, die).
