@@ -17,7 +17,7 @@ POWER_REPORT_SIGNOFF   := $(BUILD)/signoff/tsort_tile/report.json $(BUILD)/signo
 RUN                    ?=
 COMMIT                 ?=
 # The power check's figures of the last release, shown beside the new ones
-POWER_PREVIOUS         ?= release-1.1-2 runs/data/release-1.1-2-power.log
+POWER_PREVIOUS         ?= release-1.2 runs/data/release-1.2-power.log
 
 # The report reads a finished build and rebuilds nothing, so the inputs are
 # checked here rather than listed as prerequisites. The table is written on
