@@ -35,7 +35,7 @@ POWER_GOAL_FULL_MW    := 72.637
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-power-goals check-tile-power \
-            check-flat-timing check-entry-gating check-floorplan check-floorplan-top
+            check-flat-timing check-entry-gating check-floorplan check-floorplan-top check-power-sources
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -176,6 +176,19 @@ check-tile-power: check-power
 	python3 scripts/check_tile_power.py --log $(CHECKS)/$(POWER_NAME).log --config signoff/$(POWER_LEVEL).toml \
 	  --macro tsort_tile | tee $(CHECKS)/tile_$(POWER_NAME).log
 
+# The top's IR check feeds the grid at the points of the top's bump list,
+# which follows the die: the configuration must hold them all
+POWER_SOURCES := python3 scripts/power_sources.py --config signoff/tsort.toml
+.PHONY: power-sources check-power-sources check-power-sources-bad
+power-sources: $(BUILD)/tsort/layout/power.odb
+	$(POWER_SOURCES) --bumps $(BUILD)/tsort/reports/bumps.txt
+check-power-sources: $(BUILD)/tsort/layout/power.odb
+	$(POWER_SOURCES) --bumps $(BUILD)/tsort/reports/bumps.txt --check
+
+# Release 1.2's bump list, on its wider die
+check-power-sources-bad:
+	$(call expect_exit,power_sources,1,$(POWER_SOURCES) --bumps tests/cases/power_sources/release_1_2_bumps.txt --check)
+
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
@@ -231,7 +244,7 @@ endef
         check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
                 check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
-                check-entry-gating-bad check-floorplan-bad check-floorplan-top-bad
+                check-entry-gating-bad check-floorplan-bad check-floorplan-top-bad check-power-sources-bad
 
 check-gating-bad:
 	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
