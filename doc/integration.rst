@@ -49,8 +49,8 @@ runs before ``make views``.
 2. Outline and pins
 ===================
 
-The die of run release-1.2 (the outline of releases 1.0 and 1.1) is
-480.06 x 158.22 um, with its origin at the lower left corner and the block
+The die of run release-1.3 is 451.548 x 155.25 um (releases 1.0 to 1.2:
+480.06 x 158.22 um), with its origin at the lower left corner and the block
 in R0. The enqueue pins lie on the west edge and
 the dequeue pins on the east edge, in groups with group 0 at the north end.
 The clock, reset and mode pins sit in the middle of the west edge. The
