@@ -334,12 +334,13 @@ top    M9     2.0          6.25        M9 reads 0.4 ohm a square
 =====  =====  ===========  ==========  ===========================================
 
 The top's sign-off counts each tile at 8.6 mW, above the busiest copy of
-the top's full-load workload (8.16 mW), not at the 6.9 mW of the tile's own
-run, and each memory at 2 mW (release 1.1: 10.1 mW a tile, busiest copy
-10.07 mW). With these straps the top dropped 1.30 % (VDD) and 1.26 % (VSS)
-of its 1.8 % at 93.0 mW, and the tile 0.13 % and 0.16 % of its 0.6 % at its
-own 6.9 mW (run release-1.2; release 1.0 and 1.1: 1.52 % and 1.47 % at
-107.6 mW, 0.22 % and 0.26 % at 8.6 mW). The tile's current enters the
+the top's full-load workload (8.14 mW), not at the 6.9 mW of the tile's own
+run, and each memory at 2 mW. With these straps the top dropped 1.39 % (VDD)
+and 1.26 % (VSS) of its 1.8 % at 92.9 mW, and the tile 0.20 % and 0.25 % of
+its 0.6 % at its own 6.9 mW (run release-1.3; release 1.2 in its larger
+outline: 1.30 % and 1.26 %, 0.13 % and 0.16 %). The top's feed points are
+the M9 straps under the pads of the bumps that lie over the die, 27 of them
+on the 451.5 um die. The tile's current enters the
 top's grid along its M6 supply pins and runs to the nearest M7 strap of its
 net. At a 10.8 um M7 pitch that segment held 7.1 mV of a 12.9 mV worst drop,
 and at 5.4 um it holds 3.4 mV of 10.3 mV (run top-grid-1). The M7 straps are
@@ -462,9 +463,10 @@ The tile gate stops an empty tile, the entry gates stop empty entries, and the
 memory clocks are gated by their enables. At least 90 % of the flops sit behind
 a clock gate. From release 1.2 an entry's data word has a gate of its own
 behind the entry gate, and the enqueue data is held low at the pins while
-``enq_valid`` is low (Jolieta-TSORT Power Recovery, Release 1.2). The goals
-of release 1.2 are 87.9 mW at full load and 4.3 mW idle (run
-power-analysis-1).
+``enq_valid`` is low (Jolieta-TSORT Power Recovery, Release 1.2). From
+release 1.3 no workload may draw more than release 1.2's figures (72.637 mW
+full load, 21.027 mW partial, 3.859 mW idle), which replace release 1.2's
+goals of 87.9 mW at full load and 4.3 mW idle (run power-analysis-1).
 
 11. Test
 ========
