@@ -15,9 +15,10 @@ needs to place, supply, time and test it.
 ========
 
 ``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. Release 1.2's views (run release-1.2) keep release
-1.0's and 1.1's ports, pins and outline at both levels; the top carries ECO
-1's ``SLOT_STALL`` in its RTL. They are listed below.
+into ``build/views/``. Release 1.3's views (run release-1.3) keep the ports
+and pin order of releases 1.0 to 1.2 at both levels, with the smaller
+outlines of section 2; the top carries ECO 1's ``SLOT_STALL`` in its RTL.
+They are listed below.
 
 ===========  =============================================  ====================
 View         File                                           Level
@@ -132,20 +133,20 @@ cancels. The chip's registers on port paths therefore see the budgets as
 stated when their clock arrives together with the block's port registers,
 that is, by the mean arrival below after the clock reaches the block's pin.
 Sign-off keeps every port register within 5 % of the period of this mean.
-The mean arrivals of run release-1.2 in the functional mode are listed
-below, with release 1.1's (ECO 1's top) beside. Sign-off's port skew, the
-largest offset of a port register from its mean over the corners, is
-24.6 ps (release 1.1: 20.5 ps).
+The mean arrivals of run release-1.3 in the functional mode are listed
+below, with release 1.2's beside. Sign-off's port skew, the largest offset
+of a port register from its mean over the corners, is 19.0 ps (release 1.2:
+24.6 ps).
 
 =====  ======  =================  =============
-Clock  Corner  Mean arrival (ps)  Release 1.1
+Clock  Corner  Mean arrival (ps)  Release 1.2
 =====  ======  =================  =============
-clk    SS      403.8              423.7
-clk    TT      303.0              324.3
-clk    FF      246.1              268.3
-hclk   SS      83.1               93.8
-hclk   TT      59.1               67.0
-hclk   FF      45.9               52.2
+clk    SS      427.7              403.8
+clk    TT      328.0              303.0
+clk    FF      271.1              246.1
+hclk   SS      82.7               83.1
+hclk   TT      59.2               59.1
+hclk   FF      46.5               45.9
 =====  ======  =================  =============
 
 4.2 Budgets
@@ -258,10 +259,10 @@ Bumps of the chip's grid whose pads lie outside the die are not used.
 
 .. include:: bumps.rst
 
-At the 93.0 mW that sign-off counts for the full-load workload at TT (run
-release-1.2, each tile at 8.6 mW and each memory at 2 mW) each rail carries
-about 133 mA at 0.7 V, some 9 mA for each of its 15 bumps (release 1.1:
-107.6 mW, 154 mA).
+At the 92.9 mW that sign-off counts for the full-load workload at TT (run
+release-1.3, each tile at 8.6 mW and each memory at 2 mW) each rail carries
+about 133 mA at 0.7 V, some 10 mA for each of its 13 or 14 bumps (release
+1.2: 93.0 mW on 15 bumps a rail over the wider die).
 
 6.3 IR drop
 -----------
@@ -271,25 +272,25 @@ power, which is 2.4 % at full-load power. The tile and top drops add, so
 the budget gives 0.6 % to the tile and 1.8 % to the top (Jolieta-TSORT
 Specification, section 8). Both are counted from ideal supplies at the M9
 feed points, so the drop in the package, the bumps and the chip's metal
-above M9 lies outside this budget. The drops that run release-1.2 measured
+above M9 lies outside this budget. The drops that run release-1.3 measured
 at full load are listed below. The top's drop counts each tile at 8.6 mW,
-above the busiest copy of the top's full-load workload (8.16 mW), while the
-tile's own drop is taken at the 6.9 mW of the tile's own run. Release 1.1
-dropped 0.22 % and 0.26 % in the tile and 1.52 % and 1.47 % at the top.
+above the busiest copy of the top's full-load workload (8.14 mW), while the
+tile's own drop is taken at the 6.9 mW of the tile's own run. Release 1.2
+dropped 0.13 % and 0.16 % in its larger tile and 1.30 % and 1.26 % at the
+top.
 
 =====  ===============  ===========  ===========
 Level  Share of budget  VDD          VSS
 =====  ===============  ===========  ===========
-tile   0.6 %            0.13 %       0.16 %
-top    1.8 %            1.30 %       1.26 %
-sum    2.4 %            1.43 %       1.42 %
+tile   0.6 %            0.20 %       0.25 %
+top    1.8 %            1.39 %       1.26 %
+sum    2.4 %            1.59 %       1.51 %
 =====  ===============  ===========  ===========
 
 Scaled linearly to 1.25 times the full-load power, the worse rail would drop
-about 1.74 % of the 3 % (Jolieta-TSORT Power, section 4; release 1.1: about
-2.2 %). The top's worst
-points lie over tile ``g_group[4].u_tile`` (VDD) and ``g_group[3].u_tile``
-(VSS).
+about 1.96 % of the 3 % (Jolieta-TSORT Power, section 4; release 1.2: about
+1.74 %). The top's worst points lie over tile ``g_group[2].u_tile`` (VDD) and
+``g_group[3].u_tile`` (VSS).
 
 7. Routing
 ==========
