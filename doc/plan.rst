@@ -499,7 +499,7 @@ IR drop: tile 0.6 %, top 1.8 %                     sign-off
 routing: tile M2-M6, top M2-M7, M8-M9 power        sign-off
 throughput of 6.4 G tags/s (bench figure)          sign-off
 cell ceiling of each level                         sign-off
-tile at 52 % utilization, 2:1, within 1 point     own check
+tile at 52 % utilization, 2:1, within 1 point      own check
 top sizes of section 7.2, channels 10 um max       own check
 memory pin edges and heights of section 7.3        own check
 M6 reservation, pin sides, macro orientation       own check

@@ -6,7 +6,9 @@ The sign-off command judges function, timing, layout and the locked limits.
 Six short scripts of the project judge the targets that it does not
 measure: the share of gated flops, the SLVT share, unknown control outputs
 after reset, the scan chains, the idle and partial-load power, and timing
-across the hierarchy. Each reads the netlists, DEF files or databases of the
+across the hierarchy. The floorplan check, which CI also runs on the placed
+tile, and a check of the top's IR supply points against its bump list
+judge the layout's sizes. Each reads the netlists, DEF files or databases of the
 flow, prints every figure on a line of its own as ``FIGURE name value`` and
 ends with a ``PASS`` or ``FAIL`` line. One more check runs the RTL bench with
 a checker of the entry clock gates and reports in the same way.
@@ -45,13 +47,19 @@ flat-timing   worst setup slack at SS              ``flat_worst_setup_ps``      
 entry-gating  gated clock edges in empty entries   ``entry_gating_RUN_violations``       0
               behind an empty neighbour
               judged cycles with an insert or pop  ``entry_gating_RUN_busy_cycles``      > 0
+floorplan     tile starting utilization, 2:1 core  the rule's PASS or FAIL line          52 +- 1 %
+              top die, spine, channels, memory     the rules' PASS or FAIL lines         Specification,
+              pin edges, tile pins, cross bands                                          sections 7.2,
+                                                                                         7.3; 10 um
+power-        top's M9 feed points against the     the check's PASS or FAIL line         equal
+sources       bump list of its power stage
 ============  ===================================  ====================================  ==========
 
 Gating, SLVT share, reset and scan are judged for each level on its own
 netlist. Power and flat timing take both levels together, with the tile's
 netlist used for all eight copies, and the power goals read the power
-check's figures (at most 4.3 mW idle and 87.9 mW at full load, standard
-cells, from run power-analysis-1). Entry gating is judged on the RTL, in the
+check's figures (standard cells at most release 1.2's 3.859 mW idle, 21.027
+mW partial and 72.637 mW at full load, run release-1.2). Entry gating is judged on the RTL, in the
 bench's workload, partial and random (seed 1) runs, and ``RUN`` names the
 run (``workload``, ``partial``, ``random1``). The limit on judged cycles
 applies to runs in which the tiles insert.
@@ -59,10 +67,11 @@ applies to runs in which the tiles insert.
 2. Running the checks
 =====================
 
-``make -k own-checks`` runs all eight, and ``make check-NAME`` runs one
+``make -k own-checks`` runs them all, and ``make check-NAME`` runs one
 (``check-gating``, ``check-vt``, ``check-reset-x``, ``check-scan``,
-``check-power``, ``check-tile-power``, ``check-flat-timing``,
-``check-entry-gating``). The per-level checks also have a target for each
+``check-power``, ``check-power-goals``, ``check-tile-power``,
+``check-flat-timing``, ``check-entry-gating``, ``check-floorplan`` (tile),
+``check-floorplan-top``, ``check-power-sources``). The per-level checks also have a target for each
 level, such as ``check-scan-tsort_tile``. Logs and work files are kept under
 ``build/checks``.
 
@@ -302,8 +311,8 @@ Target                          Bad input                                   Expe
                                 test enable is tied low, one cut            chain 2 broken
 ``check-power-bad``             the tile netlist with its tile and entry    idle over a limit of 5 %    1
                                 clock gates held open (a sed script)        (9.75 %)
-``check-power-goals-bad``       the power check's figures of run            idle and full load over     1
-                                release-1.1-2                               their goals
+``check-power-goals-bad``       the power check's figures of run            every workload over its     1
+                                release-1.1-2                               goal
 ``check-tile-power-bad``        a power log whose second tile copy draws    10.95 mW over the           1
                                 10.95 mW                                    configured 10.1 mW
 ``check-flat-timing-bad``       an input register and two copies of a       setup missed at SS          1
@@ -315,6 +324,10 @@ Target                          Bad input                                   Expe
                                 the two surviving tile mutants
 ``bench-tile-alone-bad``        the same two copies of the RTL, run by the  every run fails on          1
                                 tile's stand-alone bench                    ``head_data``
+``check-floorplan-bad``         the placed tile with its rows widened to    utilization 48.8 % and      1
+                                2,050 sites (release 1.2's core width)      outline 2.135:1
+``check-floorplan-top-bad``     the placed top with memory 4 moved 48 nm    pin edge off its M3 track   1
+``check-power-sources-bad``     release 1.2's bump list                     87 points differ            1
 ==============================  ==========================================  ==========================  ======
 
 The flat-timing case has a clock buffer inside its block, and its targets

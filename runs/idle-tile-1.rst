@@ -67,7 +67,7 @@ depth, and every buffer of those chains toggles in every cycle whether the
 tile holds entries or not.
 
 3. Cause of the rise, and the figure after release 1.3
-=====================================================
+======================================================
 
 Release 1.3 builds the same RTL and tree settings as release 1.2 with the
 tile at 52 % starting utilization (104.22 x 53.19 um instead of 111.24 x
