@@ -330,3 +330,37 @@ clocks. A dash means that the run did not reach that figure.
        every own check passed; standard cells 72.637 mW full load (90.584),
        3.859 mW idle (6.777); flat +41.9 / +5.2 ps; stock-class markers
        9,945 and 77,895; release bars PASS at both; 73 minutes
+   * - area-trial-1
+     - layout, both levels (flow)
+     - +21.5 (t2), +31.8 (t3)
+     - 0
+     - +3.5 (t2), +6.3 (t3) (FF)
+     - 1 edge, 1 track
+     - 49 (t1), 0 (t2, t3)
+     - the tile at 52 % (103.68 x 51.84 um core, 52.09 %); t1 kept release
+       1.2's top and left 49 markers at two memories' pins whose edges stood
+       3 nm past an M3 track; t2 placed every pin edge 15 nm past one and
+       routed clean; t3 sized the spine for the crossing pins (44.55 um,
+       die 70,103 um2)
+   * - idle-tile-1
+     - power of an empty tile
+     - --
+     - --
+     - --
+     - --
+     - --
+     - an empty tile's idle power lies in the buffers that balance its 20
+       ungated clock sinks to the gated tree: 42 buffers, 0.171 mW a tile in
+       release-1.2; 19 buffers, 0.114 mW in release-1.3
+   * - release-1.3
+     - sign-off, both levels
+     - +59.1 / +40.7
+     - 0
+     - +5.0 / +5.5 (FF)
+     - 0
+     - 0
+     - clean build of 9c628f7, release 1.3: SIGNOFF PASS at both levels,
+       every own check passed; die 70,103 um2 (75,955), tile 5,543 um2
+       (6,307); standard cells 72.347 mW full load (72.637), 20.582 mW
+       partial (21.027), 3.416 mW idle (3.859); flat +40.5 / +5.5 ps;
+       stock-class markers 9,863 and 71,869; release bars PASS at both; 65 minutes
