@@ -154,6 +154,9 @@ $(TILE_LEF): $(call tile_lib,slow)
 # Hand-off views of both levels
 include views.mk
 
+# ECO 2 on the base top (eco/eco.mk)
+include eco/eco.mk
+
 # Cells of each final layout by the step that added them
 .PHONY: cell-kinds
 cell-kinds: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort/layout/final.def
