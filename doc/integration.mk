@@ -21,7 +21,7 @@ integration-tables: pin-table scan-table
 pin-table:
 	$(integration_run)
 	python3 scripts/pin_table.py --run $(RUN) --def $(INTEGRATION_DEF) --tile-lef $(TILE_LEF) \
-	  --bumps $(INTEGRATION_BUMPS) --sources signoff/tsort.toml \
+	  --bumps $(INTEGRATION_BUMPS) --sources signoff/top.toml \
 	  --pins-out doc/pins.rst --bands-out doc/bands.rst --bumps-out doc/bumps.rst
 
 scan-table:
@@ -41,7 +41,7 @@ pin-table-bad:
 	@mkdir -p $(BAD)
 	sed '2{s/^VDD/VSS/;t;s/^VSS/VDD/}' $(INTEGRATION_BUMPS) > $(BAD)/bumps_swapped.txt
 	$(call expect_exit,pin_table,1,python3 scripts/pin_table.py --run bad-input --def $(INTEGRATION_DEF) \
-	  --tile-lef $(TILE_LEF) --bumps $(BAD)/bumps_swapped.txt --sources signoff/tsort.toml \
+	  --tile-lef $(TILE_LEF) --bumps $(BAD)/bumps_swapped.txt --sources signoff/top.toml \
 	  --pins-out $(BAD)/pins.rst --bands-out $(BAD)/bands.rst --bumps-out $(BAD)/bumps.rst)
 
 scan-table-bad:

@@ -10,6 +10,20 @@ import sys
 import tomllib
 
 
+def configured_power(path, macro):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    value = config.get("power", {}).get("macro_mw", {}).get(macro)
+    if value is not None:
+        return value
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        value = configured_power(name, macro)
+        if value is not None:
+            return value
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="the power check's log")
@@ -18,14 +32,12 @@ def main():
     parser.add_argument("--workload", default="full")
     args = parser.parse_args()
 
-    # Configured figure
+    # Configured figure, from the configuration or a file that it includes
     try:
-        with open(args.config, "rb") as handle:
-            config = tomllib.load(handle)
+        configured = configured_power(args.config, args.macro)
     except (OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: cannot read {args.config}: {error}")
         return 2
-    configured = config.get("power", {}).get("macro_mw", {}).get(args.macro)
     if not isinstance(configured, (int, float)):
         print(f"FAIL: {args.config} gives no power.macro_mw.{args.macro}")
         return 2

@@ -178,7 +178,7 @@ check-tile-power: check-power
 
 # The top's IR check feeds the grid at the points of the top's bump list,
 # which follows the die: the configuration must hold them all
-POWER_SOURCES := python3 scripts/power_sources.py --config signoff/tsort.toml
+POWER_SOURCES := python3 scripts/power_sources.py --config signoff/top.toml
 .PHONY: power-sources check-power-sources check-power-sources-bad
 power-sources: $(BUILD)/tsort/layout/power.odb
 	$(POWER_SOURCES) --bumps $(BUILD)/tsort/reports/bumps.txt
