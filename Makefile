@@ -54,7 +54,7 @@ tsort_tile_STAGES    := $(TILE_STAGES)
 tsort_STAGES         := $(TOP_STAGES)
 
 rtl_files = $(shell python3 scripts/design_files.py designs/$(1).json)
-flow_common := flow/common.tcl flow/scan.tcl flow/platform.mk
+flow_common := flow/common.tcl flow/scan.tcl flow/spares.tcl flow/platform.mk
 
 # ============================================================================
 # Content stamps

@@ -40,3 +40,19 @@ export KIT_SRAM_LIB   ?= $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 # ----------------------------------------------------------------------------
 # DFFHQx4 has no scan twin, and the sub-x1 sizes crowd the pins of M1
 export KIT_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *_SL
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group, role:cell, as doc/plan.rst section 13 derives it
+spare_cell = $(1):$(2)_ASAP7_75t_R
+export SPARE_CELLS    ?= $(call spare_cell,inv,INVx1) $(call spare_cell,inv,INVx1) \
+                         $(call spare_cell,nand,NAND2x1) $(call spare_cell,nand,NAND2x1) \
+                         $(call spare_cell,nor,NOR2x1) $(call spare_cell,nor,NOR2x1) \
+                         $(call spare_cell,and,AND2x2) $(call spare_cell,ao21,AO21x1) \
+                         $(call spare_cell,aoi21,AOI21x1) $(call spare_cell,oai21,OAI21x1) \
+                         $(call spare_cell,ao22,AO22x1) $(call spare_cell,xor,XOR2x2) \
+                         $(call spare_cell,buf,BUFx2) $(call spare_cell,buf,BUFx4) \
+                         $(call spare_cell,icg,ICGx1) $(call spare_cell,ff,DFFHQNx1) \
+                         $(call spare_cell,ff,DFFHQNx1)
+export SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_R

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 open_stage slow
 free_test_ports {scan_en test_mode}
@@ -22,6 +23,12 @@ foreach flops [scan_columns [placed_scan_flops] $chain_count] {
   lappend chain_lengths [stitch_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops]
   incr chain
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the chains, so that no spare flop joins one
+place_spares core $::env(TILE_SPARE_PITCH) $::env(TILE_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Port buffers, repair and legalization

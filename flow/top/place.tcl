@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 open_stage slow
 free_test_ports {scan_en}
@@ -109,6 +110,12 @@ foreach inst [$block getInsts] {
 set fabric_chain [expr {$tile_chains * [dict size $lane_middles]}]
 dict set chain_lengths $fabric_chain [stitch_scan_chain "scan_in\[$fabric_chain\]" \
   "scan_out\[$fabric_chain\]" [lindex [scan_columns $fabric_flops 1] 0]]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the chains, so that no spare flop joins one
+place_spares top $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Port buffers and repeaters

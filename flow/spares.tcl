@@ -1,0 +1,197 @@
+# ============================================================================
+# spares.tcl : spare cell groups for metal-only changes
+# ============================================================================
+
+# Regions of a level: each placement group by its name, and the cells
+# outside every group as one region of the given name
+proc spare_regions {open_name} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set group [$inst getGroup]
+    set region [expr {$group eq "NULL" ? $open_name : [$group getName]}]
+    dict lappend regions $region $inst
+  }
+  return $regions
+}
+
+# Root port of a clock pin's net, through buffers, inverters and clock gates
+proc spare_clock_root {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Groups on a grid over each region, of equal cells no larger than the given
+# pitch, one in every grid cell that holds at least min_cells of the region's cells, at their centroid.
+# Every input, clock pins too, is tied low and every output left open, so a
+# spare draws leakage only; a change connects the pins that it needs.
+proc place_spares {open_name pitch_um min_cells cell_list} {
+  set block [ord::get_db_block]
+  set pitch [to_dbu $pitch_um]
+  set tie_master [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
+  set figures {}
+  set rows {}
+  set total_area 0.0
+  set total_cells 0
+  set total_groups 0
+
+  dict for {region members} [spare_regions $open_name] {
+    set x_min 1e12
+    set y_min 1e12
+    set x_max -1e12
+    set y_max -1e12
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+
+    # Equal grid cells no larger than the pitch
+    set columns [expr {max(1, int(ceil(($x_max - $x_min) / double($pitch))))}]
+    set rows_of_grid [expr {max(1, int(ceil(($y_max - $y_min) / double($pitch))))}]
+    set step_x [expr {max(1.0, ($x_max - $x_min) / double($columns))}]
+    set step_y [expr {max(1.0, ($y_max - $y_min) / double($rows_of_grid))}]
+
+    # Grid cells and the clock roots of their flops
+    set cells {}
+    set clock_counts {}
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set column [expr {min($columns - 1, int(($x - $x_min) / $step_x))}]
+      set row [expr {min($rows_of_grid - 1, int(($y - $y_min) / $step_y))}]
+      set key $column,$row
+      dict lappend cells $key [list $x $y]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [[$inst getMaster] isSequential]} {
+        set root [spare_clock_root [$clock_pin getNet]]
+        if {$root ne ""} {
+          dict incr clock_counts "$key $root"
+        }
+      }
+    }
+    set group [$block findGroup $region]
+
+    set index 0
+    foreach key [lsort -dictionary [dict keys $cells]] {
+      set points [dict get $cells $key]
+      if {[llength $points] < $min_cells} {
+        continue
+      }
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach point $points {
+        set x_sum [expr {$x_sum + [lindex $point 0]}]
+        set y_sum [expr {$y_sum + [lindex $point 1]}]
+      }
+      set x [expr {round($x_sum / [llength $points])}]
+      set y [expr {round($y_sum / [llength $points])}]
+
+      # The clock that most flops of the grid cell use, for an ECO that
+      # takes a spare flop
+      set clock ""
+      set most 0
+      dict for {pair count} $clock_counts {
+        lassign $pair cell root
+        if {$cell eq $key && $count > $most} {
+          set clock $root
+          set most $count
+        }
+      }
+
+      set prefix spare_${region}_g${index}
+      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+      set low [odb::dbNet_create $block ${prefix}_low]
+      [$tie findITerm L] connect $low
+      set placed [list $tie]
+      set roles {}
+      foreach entry $cell_list {
+        lassign [split $entry :] role master_name
+        dict incr roles $role
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "spare cell $master_name is not in the kit"
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_${role}[expr {[dict get $roles $role] - 1}]]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+            [$inst findITerm [$mterm getName]] connect $low
+          }
+        }
+        lappend placed $inst
+      }
+
+      # One row at the centroid; legalization spreads it
+      set width 0
+      foreach inst $placed {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set left [expr {$x - $width / 2}]
+      foreach inst $placed {
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
+        incr left [[$inst getMaster] getWidth]
+        set total_area [expr {$total_area + [to_microns [[$inst getMaster] getWidth]] * \
+          [to_microns [[$inst getMaster] getHeight]]}]
+      }
+      $low setDoNotTouch 1
+
+      lappend rows [list $prefix $region [format %.3f [to_microns $x]] [format %.3f [to_microns $y]] \
+        [llength $points] [expr {$clock eq "" ? "-" : $clock}] [llength $placed]]
+      incr total_cells [llength $placed]
+      incr total_groups
+      incr index
+    }
+    lappend figures spare_groups_$region $index
+  }
+
+  # Group list for the plan, the checks and the ECO
+  set channel [open [file join $::env(REPORT_DIR) spares.csv] w]
+  puts $channel "group,region,x_um,y_um,region_cells_in_grid_cell,clock,cells"
+  foreach row $rows {
+    puts $channel [join $row ,]
+  }
+  close $channel
+
+  write_figures spares.txt [concat [list \
+    spare_pitch_um   $pitch_um \
+    spare_min_cells  $min_cells \
+    spare_groups     $total_groups \
+    spare_cells      $total_cells \
+    spare_area_um2   [format %.3f $total_area]] $figures]
+}
