@@ -341,25 +341,44 @@ transfers get a zero-wait OKAY.
 ----------------
 
 The registers are listed below. Reset values apply after a core reset.
+Type RO/W1C marks a register whose fields are read-only except those marked
+write 1 to clear.
 
-=============  ==============  ====  ==========  ====================================================
-Address        Name            Type  Reset       Fields
-=============  ==============  ====  ==========  ====================================================
-0x000          ID              RO    0x54530480  [31:16] 0x5453, [15:8] CREDITS, [7:0] ENTRIES
-0x004          BIN_SHIFT       RW    10          [4:0] s, 0 to 16
-0x008          TILE_ENABLE     RW    0xFF        [7:0] enqueue enable of each group
-0x00C          MBIST_CONTROL   WO    --          [0] write 1 to start; reads as 0
-0x010          MBIST_STATUS    RO    0           [0] busy, [1] done, [15:8] fail of each memory
-0x040 + 4n     TILE_STATUS n   RO    0           [7:0] array count, [15:8] slots 0 to 7 in use,
-                                                 [16] refill or re-bin running, [17] enq_ready,
-                                                 [18] SLOT_STALL (release 1.1; reads 0 in 1.0)
-0x060 + 4n     VIRTUAL_TIME n  RO    0           [19:0] V
-0x080 + 4n     ENQ_COUNT n     RO    0           accepted entries, modulo 2^32
-0x0A0 + 4n     DEQ_COUNT n     RO    0           dequeued entries, modulo 2^32
-0x0C0 + 4n     REFILL_COUNT n  RO    0           refills, modulo 2^32
-=============  ==============  ====  ==========  ====================================================
+=============  ==============  ======  ==========  ====================================================
+Address        Name            Type    Reset       Fields
+=============  ==============  ======  ==========  ====================================================
+0x000          ID              RO      0x54530480  [31:16] 0x5453, [15:8] CREDITS, [7:0] ENTRIES
+0x004          BIN_SHIFT       RW      10          [4:0] s, 0 to 16
+0x008          TILE_ENABLE     RW      0xFF        [7:0] enqueue enable of each group
+0x00C          MBIST_CONTROL   WO      --          [0] write 1 to start; reads as 0
+0x010          MBIST_STATUS    RO      0           [0] busy, [1] done, [15:8] fail of each memory
+0x040 + 4n     TILE_STATUS n   RO/W1C  0           [7:0] array count, [15:8] slots 0 to 7 in use,
+                                                   [16] refill or re-bin running, [17] enq_ready,
+                                                   [18] SLOT_STALL (release 1.1; reads 0 in 1.0),
+                                                   write 1 to clear (release 1.4; cleared by a
+                                                   read in 1.1 to 1.3)
+0x060 + 4n     VIRTUAL_TIME n  RO      0           [19:0] V
+0x080 + 4n     ENQ_COUNT n     RO      0           accepted entries, modulo 2^32
+0x0A0 + 4n     DEQ_COUNT n     RO      0           dequeued entries, modulo 2^32
+0x0C0 + 4n     REFILL_COUNT n  RO      0           refills, modulo 2^32
+=============  ==============  ======  ==========  ====================================================
 
-Unused bits read as 0. ``MBIST_CONTROL`` reads as 0 and is writable.
+Unused bits read as 0. ``MBIST_CONTROL`` reads as 0 and is writable. A write
+of ``TILE_STATUS n`` gets OKAY from release 1.4 (ECO 2) on, and acts on bit 18
+alone. Releases 1.0 to 1.3 answer it with ERROR, as a write to a read-only
+register.
+
+A write uses only the write data bits of the written register's fields, listed
+below. Every other bit of ``ahb_hwdata`` is ignored.
+
+=================  ===================  ==========================================
+Register           Write data used      Note
+=================  ===================  ==========================================
+BIN_SHIFT          ``ahb_hwdata[4:0]``  values above 16 get ERROR (section 7.1)
+TILE_ENABLE        ``ahb_hwdata[7:0]``
+MBIST_CONTROL      ``ahb_hwdata[0]``
+TILE_STATUS n      ``ahb_hwdata[18]``   release 1.4 on
+=================  ===================  ==========================================
 
 ``SLOT_STALL`` (``TILE_STATUS n`` bit 18) is a sticky flag of group ``n``. It
 tells a group that was stalled because a slot was full from one stalled by a
@@ -373,9 +392,12 @@ refill, a disabled tile or MBIST, which ``enq_ready`` alone cannot show.
   ``enq_ready[n]`` is first seen low at edge ``k`` because of a full slot,
   ``SLOT_STALL`` reads 1 from edge ``k + 1`` on, one cycle after
   ``enq_ready[n]`` fell.
-- It is cleared by a read of ``TILE_STATUS n``, at the edge at which the core
-  performs the read. Reads of other registers and of other groups' status
-  leave it as it is.
+- It is cleared by a write of ``TILE_STATUS n`` with bit 18 set, at the edge
+  at which the core performs the write. A write of ``TILE_STATUS n`` with bit
+  18 clear, a write of another group's status, and every read leave it as it
+  is.
+- In releases 1.1 to 1.3 the flag is cleared by a read of ``TILE_STATUS n``
+  instead, at the edge at which the core performs the read.
 
 7.3 Access conflicts
 --------------------
@@ -389,9 +411,14 @@ refill, a disabled tile or MBIST, which ``enq_ready`` alone cannot show.
   next re-base.
 - Register reads and counter updates in the same cycle: the read returns the
   value before the update.
+- A write of ``TILE_STATUS n`` with bit 18 set in a cycle that sets
+  ``SLOT_STALL`` of group ``n``: the set wins, so the flag reads 1 afterwards
+  and no stall is lost.
+- A write of ``TILE_STATUS n`` with other bits set as well: those bits are
+  ignored, the write gets OKAY, and bit 18 alone acts.
 - A read of ``TILE_STATUS n`` in a cycle that sets ``SLOT_STALL`` of group
-  ``n``: the read returns the value before the update, and the set wins, so
-  the flag reads 1 afterwards and no stall is lost.
+  ``n``: the read returns the value before the update, and the flag reads 1
+  afterwards.
 
 8. Memory self-test
 ===================
@@ -463,9 +490,15 @@ request only after it has seen the request low.
   have performed it once; a write is never performed twice.
 
 ``SLOT_STALL`` is cleared by a core reset and left as it is by a register port
-reset alone. A ``TILE_STATUS`` read that the core performs and the bus then
-abandons, because of a register port reset, clears the flag without
-delivering it.
+reset alone. A register port reset in the middle of a ``TILE_STATUS n`` write
+with bit 18 set clears the flag at most once, at the edge at which the core
+performs the write, if the core performs it. Nothing else changes, and a stall
+that sets the flag after that edge is kept.
+
+Because a read leaves the flag from release 1.4 on, a read that the bus
+abandons loses no stall. In releases 1.1 to 1.3 a ``TILE_STATUS`` read that
+the core performs and the bus then abandons, because of a register port
+reset, clears the flag without delivering it.
 
 9.4 Minimum reset length
 ------------------------
