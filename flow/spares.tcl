@@ -143,7 +143,7 @@ proc place_spares {open_name pitch_um min_cells cell_list} {
         if {$master eq "NULL"} {
           error "spare cell $master_name is not in the kit"
         }
-        set inst [odb::dbInst_create $block $master ${prefix}_${role}[expr {[dict get $roles $role] - 1}]]
+        set inst [odb::dbInst_create $block $master ${prefix}_${role}_[expr {[dict get $roles $role] - 1}]]
         foreach mterm [$master getMTerms] {
           if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
             [$inst findITerm [$mterm getName]] connect $low
