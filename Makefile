@@ -369,7 +369,7 @@ include doc/integration.mk
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
 CI_BENCH_STEPS ?= bench-top formal-refill formal-refill-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
-                  check-power-sources-bad \
+                  check-power-sources-bad check-spares-bad \
                   bench-tile-alone bench-tile-alone-bad
 CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan check-floorplan-bad synth-top early
 

@@ -35,7 +35,8 @@ POWER_GOAL_FULL_MW    := 72.637
 # ============================================================================
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-power-goals check-tile-power \
-            check-flat-timing check-entry-gating check-floorplan check-floorplan-top check-power-sources
+            check-flat-timing check-entry-gating check-floorplan check-floorplan-top check-power-sources \
+            check-spares
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -190,6 +191,30 @@ check-power-sources-bad:
 	$(call expect_exit,power_sources,1,$(POWER_SOURCES) --bumps tests/cases/power_sources/release_1_2_bumps.txt --check)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# SPARES_USED names the spares that a change has connected
+SPARES_STAGE ?= final
+SPARES_USED  ?=
+
+tsort_tile_SPARE_REGION := --open-region core --pitch $(TILE_SPARE_PITCH) --min-cells $(TILE_SPARE_MIN_CELLS)
+tsort_SPARE_REGION      := --open-region top --pitch $(TOP_SPARE_PITCH) --min-cells $(TOP_SPARE_MIN_CELLS)
+
+# $(1) level, $(2) DEF
+spares_check = python3 scripts/check_spares.py --def $(2) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
+  --cells $(SPARE_CELLS) --tie-cell $(SPARE_TIE_CELL) $($(1)_SPARE_REGION)
+
+SPARES_TARGETS := $(addprefix check-spares-,$(CHECK_LEVELS))
+.PHONY: check-spares $(SPARES_TARGETS)
+check-spares: $(SPARES_TARGETS)
+
+# Every stage writes its DEF beside its database
+$(SPARES_TARGETS): check-spares-%: $$(BUILD)/$$*/layout/$$(SPARES_STAGE).odb
+	@mkdir -p $(CHECKS)
+	$(call spares_check,$*,$(<:.odb=.def)) --report $(BUILD)/$*/reports/spares.csv --level $* \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(CHECKS)/spares_$*.log
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 # The final netlists with sign-off's extracted parasitics, or the database of
@@ -244,7 +269,8 @@ endef
         check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad
 own-checks-bad: check-gating-bad check-vt-bad check-netlist-bad check-reset-x-bad check-scan-bad \
                 check-power-bad check-power-goals-bad check-tile-power-bad check-flat-timing-bad check-flat-timing-spef-bad \
-                check-entry-gating-bad check-floorplan-bad check-floorplan-top-bad check-power-sources-bad
+                check-entry-gating-bad check-floorplan-bad check-floorplan-top-bad check-power-sources-bad \
+                check-spares-bad
 
 check-gating-bad:
 	$(call expect_exit,gating,1,python3 scripts/check_gating.py --netlist tests/cases/gating_mostly_free.v \
@@ -351,3 +377,40 @@ check-flat-timing-spef-bad: $(call flat_case_view,slow) $(call flat_case_view,fa
 	  --skip-block-spef 'g_copy[1].u_block' --work $(BAD)/flat_timing_spef)
 	@grep -q '^FAIL: .* drivers with loads have no parasitics' $(BAD)/flat_timing_spef.log || \
 	  { echo "flat_timing_spef: no FAIL line on the missing parasitics"; exit 1; }
+
+# An excerpt of the placed tile around two groups passes. Each fault made from
+# it must fail on its own line, and a truncated copy is refused. A spare flop
+# given as used still may not drive a chain.
+SPARES_CASE        := tests/cases/spares
+SPARES_CASE_GROUPS := spare_core_g0 spare_core_g1
+SPARES_FAULTS      := input-on-logic output-driving wrong-cell on-chain group-removed truncated
+SPARES_BAD         := $(addprefix check-spares-bad-,$(SPARES_FAULTS))
+SPARES_EXIT         = $(if $(filter truncated,$(1)),2,1)
+SPARES_ARGS_on-chain       := --used spare_core_g0_ff0
+SPARES_LINE_input-on-logic := ^FAIL: spare_core_g0_nand0 B is on
+SPARES_LINE_output-driving := ^FAIL: spare_core_g0_buf0 Y drives
+SPARES_LINE_wrong-cell     := ^FAIL: spare_core_g0_buf1 is BUFx2
+SPARES_LINE_on-chain       := ^FAIL: spare_core_g0_ff0 drives a scan chain
+SPARES_LINE_group-removed  := ^FAIL: core: .* beyond
+SPARES_LINE_truncated      := ^CHECK ERROR: .*COMPONENTS says
+
+.PHONY: check-spares-bad check-spares-excerpt $(SPARES_BAD)
+check-spares-bad: check-spares-excerpt $(SPARES_BAD)
+
+check-spares-excerpt:
+	$(call expect_exit,spares_excerpt,0,$(call spares_check,tsort_tile,$(SPARES_CASE)/tile_excerpt.def))
+
+$(SPARES_BAD): check-spares-bad-%:
+	@mkdir -p $(BAD)
+	python3 $(SPARES_CASE)/spares_case.py fault --def $(SPARES_CASE)/tile_excerpt.def --group $(SPARES_CASE_GROUPS) \
+	  --fault $* --title "spares_$*.def : tile excerpt with a fault" > $(BAD)/spares_$*.def
+	$(call expect_exit,spares_$*,$(call SPARES_EXIT,$*),$(call spares_check,tsort_tile,$(BAD)/spares_$*.def) \
+	  $(SPARES_ARGS_$*))
+	@grep -q '$(SPARES_LINE_$*)' $(BAD)/spares_$*.log || { echo "spares_$*: no line on the fault"; exit 1; }
+
+# The excerpt, written again from a placed tile
+.PHONY: spares-excerpt
+spares-excerpt: $(BUILD)/tsort_tile/layout/place.def
+	python3 $(SPARES_CASE)/spares_case.py excerpt --def $< --group $(SPARES_CASE_GROUPS) --window 7 8 11 29 \
+	  --title "tile_excerpt.def : placed tile around two spare groups" --source "the tile's place stage" \
+	  > $(SPARES_CASE)/tile_excerpt.def
