@@ -40,7 +40,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=resets",
-      "+test=slot_stall"
+      "+test=slot_stall",
+      "+test=slot_stall_clear"
     ]
   },
   "spec": "doc/interface.rst",
