@@ -23,3 +23,11 @@ proc hook_routed_repair {rules_file setup_margin hold_margin route_args} {
     -extract_args [list -ext_model_file $rules_file] -route_args $route_args
   return 1
 }
+
+# laypnr's routers keep nets to the layers that set_net_routing gives them
+proc hook_net_layers {nets min_layer max_layer} {
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $min_layer-$max_layer [get_nets $nets]
+  }
+  return 1
+}
