@@ -43,3 +43,71 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha256
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/netlist.v
+
+# ----------------------------------------------------------------------------
+# Layout settings
+# ----------------------------------------------------------------------------
+# The change lies in M5 and below; M6 to M9 and their vias are held
+export ECO_MIN_LAYER ?= M2
+export ECO_MAX_LAYER ?= M5
+
+# ----------------------------------------------------------------------------
+# Edits on spare cells
+# ----------------------------------------------------------------------------
+ECO_START     := $(BUILD)/tsort/layout/final.odb
+ECO_START_V   := $(BUILD)/tsort/layout/final.v
+ECO_START_DEF := $(BUILD)/tsort/layout/final.def
+ECO_EDITS     := $(ECO_BUILD)/edits/edits.tcl
+
+$(ECO_EDITS): $(ECO_BUILD)/synth/netlist.v $(BUILD)/tsort/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF) $(ECO_PATCHES)/patch.toml \
+              scripts/eco_spares.py scripts/eco_signatures.py scripts/check_common.py $(TILE_LEF)
+	@mkdir -p $(@D)
+	python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort \
+	  --liberty $(KIT_LIBS_TYP) --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_PATCHES)/patch.toml \
+	  --tcl $@.new --nets $(@D)/nets.txt | tee $(@D)/edits.log
+	mv $@.new $@
+
+.PHONY: eco-edits
+eco-edits: $(ECO_EDITS)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Stages in order, the first on the base top's routed database
+ECO_STAGES := edit route final
+
+# $(1) stage, $(2) previous stage (empty for the first)
+define eco_stage
+$(ECO_BUILD)/layout/$(1).sha256: $(if $(2),$(ECO_BUILD)/layout/$(2).odb,$(ECO_START) $(ECO_EDITS)) \
+                                 flow/eco/$(1).tcl eco/eco.mk flow/top.mk $(flow_common) $(tsort_SDC) \
+                                 $(tsort_LAYOUT_INPUTS) $(PNR_HOOKS) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call settings_of,flow/platform.mk flow/top.mk eco/eco.mk))
+
+$(ECO_BUILD)/layout/$(1).odb: $(ECO_BUILD)/layout/$(1).sha256
+	@mkdir -p $(ECO_BUILD)/reports
+	LEVEL=tsort SDC=$(tsort_SDC) IN_DB=$(if $(2),$(ECO_BUILD)/layout/$(2).odb,$(ECO_START)) \
+	ECO_EDITS=$(ECO_EDITS) \
+	OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) REPORT_DIR=$(ECO_BUILD)/reports $(tsort_LAYOUT_ENV) \
+	$(PNR) -log $$(@:.odb=.log) flow/eco/$(1).tcl
+
+$(ECO_BUILD)/layout/$(1).def: $(ECO_BUILD)/layout/$(1).odb ;
+
+$(ECO_BUILD)/layout/$(1).v: $(ECO_BUILD)/layout/$(1).odb scripts/write_netlist.tcl
+	IN_DB=$$< OUT_NETLIST=$$@ $(PNR) -log $$(@:.v=_netlist.log) scripts/write_netlist.tcl
+endef
+
+eco_chain = $(if $(2),$(eval $(call eco_stage,$(firstword $(2)),$(1)))$(call eco_chain,$(firstword $(2)),$(wordlist 2,99,$(2))))
+$(call eco_chain,,$(ECO_STAGES))
+
+.PHONY: eco-edit eco-route eco-final eco-layout
+eco-edit: $(ECO_BUILD)/layout/edit.odb
+eco-route: $(ECO_BUILD)/layout/route.odb
+eco-final: $(ECO_BUILD)/layout/final.odb
+
+# GDS of the ECO's top with the base tile's
+$(ECO_BUILD)/layout/final.gds: $(ECO_BUILD)/layout/final.def $(BUILD)/tsort_tile/layout/final.gds scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --technology $(KIT_LAYER_MAP) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE_LEF) \
+	  --cells $(KIT_CELL_GDS) $(BUILD)/tsort_tile/layout/final.gds --allow-empty fakeregfile_128x64 --top tsort --out $@
+
+eco-layout: $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds $(ECO_BUILD)/layout/final.v

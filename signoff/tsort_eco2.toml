@@ -10,12 +10,58 @@ def   = "build/tsort_eco2/layout/final.def"
 gds   = "build/tsort_eco2/layout/final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen: the base top's routed layout
+# ----------------------------------------------------------------------------
+# ECO 2 connects spare cells alone and routes in M5 and below. The base's
+# cells stay where they are, fill too; M6 to M9 and every via that reaches
+# them are held.
+[frozen]
+start  = "build/tsort/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+except = ["spare_control_g2_ff_0"]
+reason = "the spare flop that holds bit 18 of a write joins the clock tree at the leaf of wdata_q's clock gate"
+
+# ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+# No cell is added, removed, moved or resized. The patch touches 19 nets;
+# the router may move up to three neighbours for each.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 76
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Release 1.2's goal from run power-analysis-1; release 1.1 drew 107.59 mW
 [[goal]]
 figure = "power_mw"
 max    = 105.0
+
+# ----------------------------------------------------------------------------
+# Crossings of the change
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_control_g2_ff_0"]
+reason = "bit 18 of the request word (the spare flop that holds it), held with wdata_q from before the request rises until the acknowledge is seen"
 
 # ----------------------------------------------------------------------------
 # Structure

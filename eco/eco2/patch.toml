@@ -1,0 +1,98 @@
+# ============================================================================
+# patch.toml : ECO 2 on the base top, in spare cells
+# ============================================================================
+# Functions are over registers, q('NAME') for a register's output, and
+# ports, p('NAME'). A pin takes the net of the layout that carries its
+# function nearest the spare, or port('NAME') the port's own net,
+# cell('NAME') the output of a cell above, or clock('NAME') the clock net of
+# a register. A cell is the nearest free spare
+# of its role to what it is placed near.
+
+[functions]
+accept     = "q('u_regs.armed') & q('u_regs.u_req_sync.stage2') & ~q('u_regs.ack')"
+write      = "q('u_ahb.write_q')"
+bit18      = "q('u_ahb.wdata_bit18_q')"
+status     = "~q('u_ahb.word_q[5]') & q('u_ahb.word_q[4]')"
+read_clear = "accept & ~write & status & ~q('u_ahb.word_q[3]')"
+a5         = "p('ahb_haddr[5]')"
+a6         = "p('ahb_haddr[6]')"
+a7         = "p('ahb_haddr[7]')"
+writable   = "~a7 & ~a6 & ~a5 & ~p('ahb_haddr[4]') & (p('ahb_haddr[3]') | p('ahb_haddr[2]'))"
+
+# ----------------------------------------------------------------------------
+# Bit 18 of a write's data, held with wdata_q
+# ----------------------------------------------------------------------------
+# The port's wire runs straight to the flop, where the other bits pass a port
+# buffer: two BUFx2 hold the bit until the flop's hold time has passed
+[[cell]]
+name   = "bit18_hold_0"
+role   = "buf"
+master = "BUFx2_ASAP7_75t_R"
+near   = "u_ahb.wdata_q[0]"
+pins   = { A = "port('ahb_hwdata[18]')" }
+
+[[cell]]
+name   = "bit18_hold_1"
+role   = "buf"
+master = "BUFx2_ASAP7_75t_R"
+near   = "u_ahb.wdata_q[0]"
+pins   = { A = "cell('bit18_hold_0')" }
+
+# On wdata_q's gated clock, as the patched RTL's synthesis has it
+[[cell]]
+name = "bit18_flop"
+role = "ff"
+rtl  = "u_ahb.wdata_bit18_q"
+near = "u_ahb.wdata_q[0]"
+pins = { D = "cell('bit18_hold_1')", CLK = "clock('u_ahb.wdata_q[0]')" }
+
+# ----------------------------------------------------------------------------
+# Clear of the eight groups: a write with bit 18 in place of a read
+# ----------------------------------------------------------------------------
+# The clear's gate reads the accepted write with bit 18 instead of the
+# accepted read, so the clear's wires to the lanes stay as they are
+[[rewire]]
+function = "read_clear"
+input    = "accept & ~write"
+by       = "write18"
+
+[[cell]]
+name = "bit18_high"
+role = "inv"
+near = "write18"
+pins = { A = "~bit18" }
+
+[[cell]]
+name = "write18"
+role = "and"
+near = "write18"
+pins = { A = "accept & write", B = "bit18" }
+
+# ----------------------------------------------------------------------------
+# Writable: the TILE_STATUS words 16 to 23 too
+# ----------------------------------------------------------------------------
+# The address error takes a write as an error only outside the writable
+# words and the TILE_STATUS words (haddr[7:5] = 010). haddr[5] and [7] are
+# taken from their ports, whose wires reach only the port buffers, since
+# their buffered wires run on M6 and M7.
+[[redrive]]
+function = "~writable"
+by       = "not_writable"
+
+[[cell]]
+name = "a5_a7_low"
+role = "nor"
+near = "not_writable"
+pins = { A = "port('ahb_haddr[5]')", B = "port('ahb_haddr[7]')" }
+
+[[cell]]
+name = "a6_or_a7"
+role = "inv"
+near = "not_writable"
+pins = { A = "~a6 & ~a7" }
+
+[[cell]]
+name = "not_writable"
+role = "aoi21"
+near = "not_writable"
+pins = { A1 = "~a5 & ~a7", A2 = "a6 | a7", B = "writable" }
