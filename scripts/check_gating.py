@@ -4,10 +4,14 @@
 # ============================================================================
 
 import argparse
+import re
 from collections import Counter
 
 from check_common import CheckError, Connectivity, classify_instances, figure, read_liberty, read_netlist, \
     run_main, top_module
+
+# Spare cells of the layout, whose flops wait with their clock tied low
+SPARE_NAME = re.compile(r"^spare_\w+_g\d+_\w+$")
 
 
 def clock_source(connectivity, net):
@@ -17,6 +21,8 @@ def clock_source(connectivity, net):
         if net in seen:
             raise CheckError(f"clock net {net} lies on a loop")
         seen.add(net)
+        if net.startswith("<"):
+            return "constant", net
         drivers = connectivity.drivers.get(net, [])
         if not drivers:
             return "undriven", net
@@ -33,6 +39,8 @@ def clock_source(connectivity, net):
         if cell.kind in ("buffer", "inverter"):
             net = connectivity.net(instance, cell.inputs()[0])
             continue
+        if not cell.inputs():
+            return "constant", instance.name
         return "logic", instance.name
 
 
@@ -53,13 +61,13 @@ def main():
 
     flops = 0
     gated = 0
+    spares = 0
     roots = Counter()
     examples = {}
     for instance in standard:
         cell = cells[instance.master]
         if cell.kind != "flop":
             continue
-        flops += 1
         if len(cell.clock_pins) != 1:
             raise CheckError(f"{instance.master}: {len(cell.clock_pins)} clock pins")
         net = connectivity.net(instance, next(iter(cell.clock_pins)))
@@ -67,6 +75,12 @@ def main():
             kind, root = "open", "-"
         else:
             kind, root = clock_source(connectivity, net)
+
+        # A spare flop that a change has clocked counts as any other flop
+        if SPARE_NAME.match(instance.name) and kind == "constant":
+            spares += 1
+            continue
+        flops += 1
         if kind == "gate":
             gated += 1
         else:
@@ -80,7 +94,10 @@ def main():
     print(f"{args.netlist}: {len(standard)} cells, {len(blocks)} macros, {len(physical)} physical cells")
     for (kind, root), count in roots.most_common(12):
         print(f"  ungated {count:6d} flops, clock from {kind} {root} (such as {examples[(kind, root)]})")
+    if spares:
+        print(f"  spare   {spares:6d} flops with their clock tied off, counted apart")
     figure(f"{prefix}flops", flops)
+    figure(f"{prefix}spare_flops", spares)
     figure(f"{prefix}gated_flops", gated)
     figure(f"{prefix}gated_flops_pct", f"{share:.2f}")
     if share < args.min_pct:

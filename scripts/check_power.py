@@ -17,6 +17,9 @@ from check_common import CheckError, Connectivity, figure, read_liberty, read_ne
 # cannot race the data
 FLOP_OUTPUT_DELAY_NS = 0.01
 
+# Spare cells of the layout, by the last part of their path
+SPARE_NAME = re.compile(r"(^|/)spare_\w+_g\d+_\w+$")
+
 
 # ============================================================================
 # SAIF
@@ -306,6 +309,7 @@ def breakdown(run, log_text, log_path, work, memories, ports):
         else:
             by_copy[copy] += power
     clock_copies = sum(power for name, power in clock_cells if level(name) is not None)
+    spares = [power for name, power in cells if SPARE_NAME.search(name)]
 
     counts, unannotated_ports, unannotated_cells = activity_annotation(log_text, log_path, ports)
     pins = sum(counts.values())
@@ -317,6 +321,8 @@ def breakdown(run, log_text, log_path, work, memories, ports):
         "clock": clock,
         "clock_copies": clock_copies,
         "clock_top": clock - clock_copies,
+        "spares": sum(spares),
+        "spare_cells": len(spares),
         "pins": pins,
         "annotated": annotated,
         "unannotated_ports": unannotated_ports,
@@ -462,7 +468,8 @@ def main():
                              f"of standard cells, the report gives {standard * 1e3:.6f} mW")
         print(f"  {run:8s} block copies {copies_std * 1e3:.3f} mW ({len(parts['copies'])})  "
               f"top {parts['top'] * 1e3:.3f} mW  clock {parts['clock'] * 1e3:.3f} mW  "
-              f"annotated {parts['annotated']} of {parts['pins']} pins")
+              f"annotated {parts['annotated']} of {parts['pins']} pins  "
+              f"spares {parts['spares'] * 1e6:.3f} uW ({parts['spare_cells']})")
         figure(f"power_{run}_from_ns", f"{start_ns:.3f}")
         figure(f"power_{run}_to_ns", f"{end_ns:.3f}")
         figure(f"power_{run}_memory_count", len(memories))
@@ -474,6 +481,8 @@ def main():
         figure(f"power_{run}_clock_mw", f"{parts['clock'] * 1e3:.3f}")
         figure(f"power_{run}_tiles_clock_mw", f"{parts['clock_copies'] * 1e3:.3f}")
         figure(f"power_{run}_top_clock_mw", f"{parts['clock_top'] * 1e3:.3f}")
+        figure(f"power_{run}_spare_cells", parts["spare_cells"])
+        figure(f"power_{run}_spares_uw", f"{parts['spares'] * 1e6:.3f}")
         figure(f"power_{run}_total_mw", f"{total * 1e3:.3f}")
         figure(f"power_{run}_pins", parts["pins"])
         figure(f"power_{run}_annotated_pins", parts["annotated"])

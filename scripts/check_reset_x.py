@@ -9,7 +9,25 @@ import re
 import shlex
 import subprocess
 
-from check_common import CheckError, figure, run_main, write_cell_models
+from check_common import CheckError, figure, read_text, run_main, write_cell_models
+
+# Spare flops of the layout, with their connected pins, and the output pins of
+# the kit's flops. Only these instances are read, so a netlist's other
+# statements need no parser here.
+SPARE_FLOP = re.compile(r"^\s*((?:DFF|SDF|DHL|DLL)\w*)\s+(spare_\w+_g\d+_\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTED_PIN = re.compile(r"\.(\w+)\s*\(\s*[^)\s]")
+FLOP_OUTPUTS = ("Q", "QN")
+
+
+def spare_flops(paths):
+    """Spare flops of the netlists, those with open outputs and the others."""
+    open_outputs = []
+    connected = []
+    for path in paths:
+        for _, name, pins in SPARE_FLOP.findall(read_text(path)):
+            used = any(pin in FLOP_OUTPUTS for pin in CONNECTED_PIN.findall(pins))
+            (connected if used else open_outputs).append(name)
+    return open_outputs, connected
 
 
 def main():
@@ -29,6 +47,13 @@ def main():
             raise CheckError(f"missing input {path}")
     os.makedirs(args.work, exist_ok=True)
     cells = write_cell_models(args.cell_models, os.path.join(args.work, "cells"))
+
+    # A spare flop with open outputs stays unknown and reaches no output, so it
+    # is left out; a connected one is checked through the outputs as any other
+    left_out, connected = spare_flops(args.netlist)
+    print(f"{len(left_out)} spare flops with open outputs left out, {len(connected)} connected and checked")
+    for name in connected[:10]:
+        print(f"  connected spare flop {name}")
 
     files = os.path.join(args.work, "files.f")
     with open(files, "w") as handle:
@@ -53,6 +78,8 @@ def main():
     unknown = int(values["reset_x_unknown_cycles"])
     figure(f"{args.level}_reset_x_checked_cycles", values["reset_x_checked_cycles"])
     figure(f"{args.level}_reset_x_unknown_cycles", unknown)
+    figure(f"{args.level}_reset_x_spare_flops_left_out", len(left_out))
+    figure(f"{args.level}_reset_x_spare_flops_connected", len(connected))
     passed = re.search(r"^RESET-X PASS$", result.stdout, re.M) is not None
     if unknown != 0 or not passed:
         print(f"FAIL: a control output of {args.level} was unknown in {unknown} checked cycles")

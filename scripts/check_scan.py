@@ -9,11 +9,15 @@ import random
 import re
 import shlex
 import subprocess
+from collections import Counter
 
 from check_common import CheckError, Connectivity, figure, read_liberty, read_netlist, run_main, top_module, \
     write_cell_models
 
 EXTRA_CYCLES = 64
+
+# Spare flops of the layout are plain flops and stay off the chains
+SPARE_NAME = re.compile(r"^spare_\w+_g\d+_\w+$")
 
 # Flop outputs switch 10 ps after the clock, so that a zero-delay clock tree
 # cannot race the data
@@ -93,6 +97,14 @@ class Chains:
         return [instance.name for instance in self.module.instances
                 if instance.master in self.cells and self.cells[instance.master].kind == "flop"
                 and self.args.scan_in_pin in self.cells[instance.master].pins]
+
+    def plain_flops(self):
+        """Flops without a scan input: spares and others, by name."""
+        plain = [instance.name for instance in self.module.instances
+                 if instance.master in self.cells and self.cells[instance.master].kind == "flop"
+                 and self.args.scan_in_pin not in self.cells[instance.master].pins]
+        spares = [name for name in plain if SPARE_NAME.match(name)]
+        return spares, [name for name in plain if not SPARE_NAME.match(name)]
 
     def total_flops(self):
         """Scan flops on this module's chains, the blocks' included."""
@@ -198,6 +210,28 @@ def main():
     stray = len(level.scan_flops()) - len(level.owner)
     if stray:
         failures.append(f"{stray} scan flops of {args.top} lie on no chain")
+
+    # Plain flops are accepted off the chains; a chain through one breaks above
+    copies = Counter(instance.master for instance in level.module.instances if instance.master in blocks)
+    spare_total = 0
+    other_total = 0
+    os.makedirs(args.work, exist_ok=True)
+    with open(os.path.join(args.work, "plain_flops.txt"), "w") as listing:
+        for name, chains, count in [(args.top, level, 1)] + [(master, blocks[master], copies[master])
+                                                              for master in sorted(blocks)]:
+            spares, others = chains.plain_flops()
+            spare_total += count * len(spares)
+            other_total += count * len(others)
+            listing.writelines(f"{name} spare {flop}\n" for flop in spares)
+            listing.writelines(f"{name} other {flop}\n" for flop in others)
+            copies_text = f" in each of {count} copies" if count > 1 else ""
+            if spares:
+                print(f"  {name}: {len(spares)} spare flops off the chains{copies_text}: "
+                      f"{' '.join(spares[:6])}{' ..' if len(spares) > 6 else ''}")
+            if others:
+                print(f"  {name}: {len(others)} other plain flops{copies_text}: "
+                      f"{' '.join(others[:6])}{' ..' if len(others) > 6 else ''}")
+
     good = {}
     for out_bit, chain in level.chains.items():
         if "broken" in chain:
@@ -261,6 +295,8 @@ def main():
     figure(f"{args.level}_scan_chains_passed", passed)
     figure(f"{args.level}_scan_flops_on_chains", level.total_flops())
     figure(f"{args.level}_scan_longest_chain", longest)
+    figure(f"{args.level}_scan_spare_flops", spare_total)
+    figure(f"{args.level}_scan_other_plain_flops", other_total)
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures or passed != len(level.chains):

@@ -12,11 +12,14 @@ from check_common import CheckError, classify_instances, figure, read_def_compon
 
 FLAVOURS = {"R": "rvt", "L": "lvt", "SL": "slvt", "SRAM": "sram"}
 
+# Spare cells of the layout, counted apart from the share
+SPARE_NAME = re.compile(r"^spare_\w+_g\d+_\w+$")
+
 
 def masters_of_netlist(args, cells):
     module = top_module(read_netlist(args.netlist), args.top, args.netlist)
     standard, blocks, physical = classify_instances(module, cells, set(args.macro))
-    return [instance.master for instance in standard], len(blocks), len(physical)
+    return [(instance.name, instance.master) for instance in standard], len(blocks), len(physical)
 
 
 def masters_of_def(args, cells):
@@ -26,7 +29,7 @@ def masters_of_def(args, cells):
     physical = 0
     for name, master in read_def_components(args.def_file):
         if master in cells:
-            masters.append(master)
+            masters.append((name, master))
         elif master in args.macro:
             blocks += 1
         elif pins.get(master) == 0:
@@ -61,25 +64,37 @@ def main():
         raise CheckError("no standard cell")
 
     flavours = Counter()
-    for master in masters:
+    spares = Counter()
+    for name, master in masters:
         match = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
         if not match or match.group(1) not in FLAVOURS:
             raise CheckError(f"{master}: no threshold voltage suffix")
-        flavours[FLAVOURS[match.group(1)]] += 1
+        if SPARE_NAME.match(name):
+            spares[FLAVOURS[match.group(1)]] += 1
+        else:
+            flavours[FLAVOURS[match.group(1)]] += 1
 
-    total = len(masters)
+    # The share is of the cells in use; spares only wait for a change
+    total = sum(flavours.values())
+    if total == 0:
+        raise CheckError("no standard cell but spares")
     share = 100.0 * flavours["slvt"] / total
     prefix = f"{args.level}_" if args.level else ""
-    print(f"{args.netlist or args.def_file}: {total} standard cells, {blocks} macros, {physical} physical cells")
+    print(f"{args.netlist or args.def_file}: {len(masters)} standard cells ({sum(spares.values())} spares), "
+          f"{blocks} macros, {physical} physical cells")
+    print(f"  {'':5s} {'cells':>7s}  {'share':>8s}  {'spares':>7s}")
     for flavour in ("rvt", "lvt", "slvt", "sram"):
-        print(f"  {flavour:5s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / total:6.2f} %")
-    figure(f"{prefix}std_cells", total)
+        print(f"  {flavour:5s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / total:6.2f} %  "
+              f"{spares[flavour]:7d}")
+    figure(f"{prefix}std_cells", len(masters))
+    figure(f"{prefix}spare_cells", sum(spares.values()))
+    figure(f"{prefix}spare_rvt_cells", spares["rvt"])
     figure(f"{prefix}slvt_cells", flavours["slvt"])
     figure(f"{prefix}slvt_pct", f"{share:.2f}")
     if share > args.max_pct:
-        print(f"FAIL: SLVT is {share:.2f} % of cells, above {args.max_pct:g} %")
+        print(f"FAIL: SLVT is {share:.2f} % of the cells in use, above {args.max_pct:g} %")
         return 1
-    print(f"PASS: SLVT is {share:.2f} % of cells, at most {args.max_pct:g} %")
+    print(f"PASS: SLVT is {share:.2f} % of the cells in use, at most {args.max_pct:g} %")
     return 0
 
 

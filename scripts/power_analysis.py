@@ -22,6 +22,7 @@ INSTANCE_RE = re.compile(r"^\s*(?P<master>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Z
 PIN_RE = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
 SEQUENTIAL_KINDS = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
+SPARE_NAME = re.compile(r"(^|/)spare_\w+_g\d+_\w+$")
 
 
 # ----------------------------------------------------------------------------
@@ -56,6 +57,8 @@ def describe(master):
 
 
 def category(name, kind, clock_cells):
+    if SPARE_NAME.search(name):
+        return "spare"
     if name in clock_cells:
         return "clock network"
     if kind.startswith(SEQUENTIAL_KINDS):

@@ -394,8 +394,8 @@ SPARES_LINE_on-chain       := ^FAIL: spare_core_g0_ff0 drives a scan chain
 SPARES_LINE_group-removed  := ^FAIL: core: .* beyond
 SPARES_LINE_truncated      := ^CHECK ERROR: .*COMPONENTS says
 
-.PHONY: check-spares-bad check-spares-excerpt $(SPARES_BAD)
-check-spares-bad: check-spares-excerpt $(SPARES_BAD)
+.PHONY: check-spares-bad check-spares-excerpt check-spares-gating $(SPARES_BAD)
+check-spares-bad: check-spares-excerpt check-spares-gating $(SPARES_BAD)
 
 check-spares-excerpt:
 	$(call expect_exit,spares_excerpt,0,$(call spares_check,tsort_tile,$(SPARES_CASE)/tile_excerpt.def))
@@ -407,6 +407,17 @@ $(SPARES_BAD): check-spares-bad-%:
 	$(call expect_exit,spares_$*,$(call SPARES_EXIT,$*),$(call spares_check,tsort_tile,$(BAD)/spares_$*.def) \
 	  $(SPARES_ARGS_$*))
 	@grep -q '$(SPARES_LINE_$*)' $(BAD)/spares_$*.log || { echo "spares_$*: no line on the fault"; exit 1; }
+
+# The gating check counts a spare group's flops apart while their clock is
+# tied low, and one that a change clocks from clk as an ungated flop
+spares_gating = python3 scripts/check_gating.py --netlist $(1) --top gating_case --liberty $(KIT_LIBS_TYP) \
+  --min-pct $(GATED_MIN_PCT)
+check-spares-gating:
+	$(call expect_exit,spares_gating,0,$(call spares_gating,$(SPARES_CASE)/gating_spares.v))
+	sed 's/ff1 (.CLK(spare_core_g0_low), .D(spare_core_g0_low))/ff1 (.CLK(clk), .D(d[0]), .QN())/' \
+	  $(SPARES_CASE)/gating_spares.v > $(BAD)/gating_spare_used.v
+	@! cmp -s $(SPARES_CASE)/gating_spares.v $(BAD)/gating_spare_used.v || { echo "the edit changed nothing"; exit 2; }
+	$(call expect_exit,spares_gating_used,1,$(call spares_gating,$(BAD)/gating_spare_used.v))
 
 # The excerpt, written again from a placed tile
 .PHONY: spares-excerpt
