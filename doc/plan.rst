@@ -472,10 +472,12 @@ goals of 87.9 mW at full load and 4.3 mW idle (run power-analysis-1).
 ========
 
 Every flop is a scan flop except the synchronizer stages, which ``test_mode``
-bypasses. Each tile has eight chains. The top has 65 chains: chain m (0 to 63)
-runs through chain m mod 8 of tile m / 8 and through core flops of the top,
-and chain 64 holds the ``hclk`` flops. No chain mixes clocks or exceeds 1,024
-flops. Every clock gate is an ICG cell whose test enable is ``scan_en``.
+bypasses, and the spare flops (section 13.4). Each tile has eight chains. The
+top has 65 chains: chain m (0 to 63) runs through chain m mod 8 of tile m / 8
+and through core flops of the top, and chain 64 holds the ``hclk`` flops. No
+chain mixes clocks or exceeds 1,024 flops. Every clock gate is an ICG cell
+whose test enable is ``scan_en``, but for the spare ICGs, whose inputs are
+tied low until a change uses them.
 
 The bin memories are tested by the MBIST (Interface Specification, section
 8). Its sequence is a March test, as described in Testability, Reliability,
@@ -508,5 +510,201 @@ at least 90 % of flops behind clock gates          own check
 idle at most 15 %, partial at most 40 %            own check
 no memory enable in the idle run                   bench
 scan chains, four-state reset, flat timing         own check
+spare mix, ties and reach of section 13            own check
 latency at most 5 cycles                           bench
 =================================================  ===============
+
+13. Spare cells
+===============
+
+13.1 Groups
+-----------
+
+Both levels carry groups of spare cells for later metal-only changes. Every
+group holds the same small RVT cells and a tie cell whose net holds every
+input of the group low. The outputs are left open and the cells are marked dont_touch, so repair and
+fill keep them. The mix follows the changes that this design can need, as
+listed below.
+
+=======  ==========  =====  ====================================================
+Role     Cell        Count  Change served
+=======  ==========  =====  ====================================================
+inv      INVx1       2      polarity of a term or a select, or a delay pair
+nand     NAND2x1     2      enable or decode term in a lane, the register port,
+                            the register block, the MBIST or a tile's entries
+nor      NOR2x1      2      the same terms in the other polarity
+and      AND2x2      1      a term that drives several loads
+ao21     AO21x1      1      set or clear term of a flag, entry next-state term
+aoi21    AOI21x1     1      the same, inverted
+oai21    OAI21x1     1      the same, inverted, with the OR first
+ao22     AO22x1      1      a 2:1 mux, with an inverter on the select
+xor      XOR2x2      1      a compare or parity bit, such as the MBIST's compare
+buf      BUFx2       1      a hold path, or a short wire
+buf      BUFx4       1      a longer wire
+icg      ICGx1       1      a gated clock for new flops
+ff       DFFHQNx1    2      a flag or pipeline flop
+tie      TIELOx1     1      ties the group's inputs low
+=======  ==========  =====  ====================================================
+
+A group holds 18 cells and 2.20 um2 of cell area. ECO 2, in which the
+``SLOT_STALL`` flag of each lane is cleared by a write of 1 instead of a read,
+needs a flop for ``ahb_hwdata[18]`` in the register port, loaded with the low
+data byte, one more term in the port's write decode, and a write decode with
+that bit in place of the read decode of each of the eight lanes in the
+register block. The kit's hold buffers exist only in sizes below x1,
+which the layout does not use, so BUFx2 (17.6 ps at FF) or the two inverters
+in series (17.1 ps) serve as delay cells.
+
+Instances are named ``spare_<region>_g<n>_<role><k>``, such as
+``spare_core_g0_ao210`` (role ao21, index 0), and the tie net of the group
+``spare_<region>_g<n>_low``.
+
+13.2 Spread
+-----------
+
+The groups are placed by region after global placement and after the scan
+chains are stitched. A region is a placement group of the level (the top's
+``lane_0`` to ``lane_7`` and ``control``) or the cells outside every group
+(``core`` in the tile, ``top`` at the top). Over the centres of a region's
+logic cells a grid of equal cells no larger than 20 um is laid, and every grid
+cell that holds at least 20 of them gets a group at their centroid, inside the
+region's placement group. Legalization then spreads a group's cells up to
+5.5 um from its centre. The pitch keeps the tile's legs within its slack
+(section 13.3), and a grid cell with fewer than 20 logic cells, about as many
+as a group holds, gets none.
+
+The groups of build r14 at its place stage are listed below.
+
+=====  ====================  ======  =====  ==========
+Level  Region                Groups  Cells  Area (um2)
+=====  ====================  ======  =====  ==========
+tile   core                  18      324    39.6
+top    lane_0 to lane_7      31      558    68.2
+top    control               6       108    13.2
+top    top                   1       18     2.2
+top    all                   38      684    83.7
+=====  ====================  ======  =====  ==========
+
+The lanes hold 3 to 5 groups each, and each crowded grid cell of the tile
+holds 898 to 1,154 logic cells. The control region's six groups (12 flops, 36
+two-input gates and 18 AO21, AOI21 and OAI21 cells) cover the register block
+and the register port, and ECO 2 several times over. The block holds 3,276
+spare cells (eight tiles and the top) and 400.7 um2.
+
+13.3 Reach
+----------
+
+A change that takes a spare adds a wire from the driver to the spare and one
+from the spare back to the load. Each leg is at most the distance along the
+routing axes from a logic cell to the farthest cell of its nearest group. A
+group at the centroid of its grid cell lies within the grid cell's diagonal
+of every cell in it, at most 28.3 um at a 20 um pitch. On the final layouts
+of build r14 the legs reach the lengths below, taken over the crowded grid
+cells of each region.
+
+=====  ========  ===================  ===============
+Level  Region    Grid cell diagonal   Leg
+=====  ========  ===================  ===============
+tile   core      24.3 um              21.7 um
+top    control   21.8 um              21.3 um
+top    lanes     18.7 to 24.4 um      26.4 to 35.0 um
+top    top       27.6 um              359.5 um
+=====  ========  ===================  ===============
+
+The cost of the two legs is taken from the kit's signal wire values
+(32.3 ohm and 0.173 fF per um) and the slow and fast Liberty tables of the
+RVT cells, for an INVx1 or NAND2x1 driver, an x1 spare and a NAND2x1 load,
+with input slews of 40 ps at SS and 20 ps at FF. Most of it is the x1 cells'
+delay into the wire's capacitance, and the wire's own delay is about 12 ps at
+40 um. The costs are listed below.
+
+=========  ==============  ==============
+Leg        SS, both legs   FF, both legs
+=========  ==============  ==============
+15.3 um    40.6 ps         18.7 ps
+21.7 um    56.6 ps         26.4 ps
+28.3 um    73.6 ps         34.7 ps
+35.0 um    91.2 ps         43.6 ps
+40.0 um    104.6 ps        50.5 ps
+=========  ==============  ==============
+
+Release 1.3 was signed off with setup slack of +59.1 ps in the tile and
++40.7 ps at the top at SS (run release-1.3). In the tile, a spare costs at
+most 56.6 ps, so a change can take one on any path. At the top, a spare
+within 15.3 um fits the worst slack, but the control region's legs cost up to
+55.6 ps and the lanes' up to 91.2 ps. A change on a top path with less slack
+than its legs cost must be timed with those wires before the spare is taken.
+The cells outside the top's placement groups are mostly port buffers,
+repeaters and repair buffers, which are added after the groups, with 322
+synthesized cells. They hold one group in the spine, so this region misses the
+reach rule of section 13.6. So do a few crowded grid cells of lanes 1, 2, 5
+and 6, whose farthest cells lie up to 5 um beyond the grid cell's diagonal.
+
+A spare on a data path only lengthens it, which cannot cost hold slack
+(+5.0 ps in the tile and +5.5 ps at the top at FF). A spare flop that a
+change uses takes its clock from a nearby leaf net of the right clock, such as
+the leaf of the clock gate of the register that it joins. The ECO's frozen
+clock-tree table names that connection as an exception. The detour from a
+BUFx4 leaf makes the flop's clock 4.1 ps late at FF over 18 um and 9.3 ps over
+35 um (7.2 and 15.1 ps at SS), which tightens hold on the paths into the flop
+by that amount. Those paths must be timed for hold, and a BUFx2 of the group
+is added where one falls short.
+
+13.4 Flops and clocks
+---------------------
+
+Spare flops are plain DFFHQNx1 cells, not scan flops, and none lies on a scan
+chain. A flop whose clock is held low cannot shift, so it would break any
+chain through it. A flop that a change uses is not added to a chain either,
+because that would change the chains' lengths and the scan tables handed off
+with the block, which a metal-only change must keep. Its logic is therefore
+not covered by the scan test. The groups are placed after the chains are
+stitched, so the stitching never sees them.
+
+Every input of a spare is tied low, the clock pins of the ICG and of the
+flops included, so no spare is a sink of the clock tree and no spare switches.
+A change that uses the spare ICG connects its test enable to ``scan_en``, as
+every other clock gate has it. A group leaks about 2.3 nW at TT, and the
+block's 3,276 spare cells 0.42 uW in each workload of the power check on build
+r14's final netlists.
+
+13.5 Area and utilization
+-------------------------
+
+The tile's starting utilization is still judged on the synthesized netlist,
+2,799.9 um2 on 5,374.8 um2 of core rows, 52.09 % (section 7.1). The tile's 18
+groups add 39.6 um2 (build r14), 0.74 points, so the placed tile starts at
+52.83 % with them. The top's 38 groups add 83.7 um2.
+
+13.6 Checks
+-----------
+
+An own check reads each level's placed or final DEF and the kit's cell LEF
+files. It fails unless every group holds exactly the mix of section 13.1,
+every spare input is on its group's tie net and that net holds nothing else
+but the group's tie cell, no spare output drives a net, no spare drives a
+scan input through buffers, and every logic cell of a grid cell that holds 20
+logic cells or more lies within the grid cell's diagonal of a group of its
+region. A change lists the spares that it uses, whose connections are then
+allowed, but none of them may drive a scan chain. On build r14 the check
+passes on the tile at the place and final stages and fails on the top in the
+regions named in section 13.3. The other own checks count spares as listed
+below.
+
+===================  ==========================================================
+Check                Spares
+===================  ==========================================================
+clock gating         spare flops with their clock tied off are counted apart
+                     from the share; a spare flop that a change clocks counts
+                     as any other flop
+scan shift           plain flops named ``spare_*`` are accepted off the chains
+                     and listed; a chain through one fails
+four-state reset     spare flops with open outputs are left out, since they
+                     reach no output; a connected one is checked as any other
+power                the spares' power is given apart in each workload
+threshold voltage    spares are counted apart from the SLVT share; all are RVT
+===================  ==========================================================
+
+On build r14's final netlists the gating check counted 36 spare flops apart
+in the tile and 76 at the top, whose share of gated flops reads 92.55 %
+with them apart and 91.17 % with them counted as ungated.
