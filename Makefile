@@ -151,11 +151,11 @@ $(TILE_VIEWS)/tsort_tile_%.lib: $(BUILD)/tsort_tile/layout/$(TILE_VIEW_STAGE).od
 
 $(TILE_LEF): $(call tile_lib,slow)
 
+# ECO 2 on the base top (eco/eco.mk), ahead of the views, which take its top
+include eco/eco.mk
+
 # Hand-off views of both levels
 include views.mk
-
-# ECO 2 on the base top (eco/eco.mk)
-include eco/eco.mk
 
 # Cells of each final layout by the step that added them
 .PHONY: cell-kinds
@@ -331,12 +331,15 @@ check-floorplan-top-bad: $(TOP_FLOORPLAN_INPUTS)
 	! $(call top_floorplan_check,$(BUILD)/tsort/place_memory_moved.def)
 
 # Testbench, design rules and mutants on the RTL
-.PHONY: bench bench-tile bench-top
-bench: bench-top bench-tile
+.PHONY: bench bench-tile bench-top bench-eco
+bench: bench-top bench-tile bench-eco
 bench-top:
 	$(SIGNOFF) signoff/tsort.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort.bench
 bench-tile:
 	$(SIGNOFF) signoff/tsort_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsort_tile.bench
+# ECO 2's design and bench checks on the patched copy
+bench-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) signoff/$(ECO).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(ECO).bench
 
 # The tile's stand-alone bench, which sign-off runs in its coverage and
 # mutation checks only, run by the simulator on the RTL
@@ -368,7 +371,7 @@ include doc/integration.mk
 # Continuous integration and sign-off
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
-CI_BENCH_STEPS ?= bench-top formal-refill formal-refill-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
+CI_BENCH_STEPS ?= bench-top bench-eco formal-refill formal-refill-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
                   check-power-sources-bad check-spares-bad \
                   bench-tile-alone bench-tile-alone-bad
 CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan check-floorplan-bad synth-top early
@@ -382,22 +385,25 @@ ci:
 FINAL_CHECKS := GATING_STAGE=final VT_STAGE=final RESET_X_STAGE=final SCAN_STAGE=final POWER_STAGE=final \
                 POWER_SPEF_TOP=$(BUILD)/signoff/tsort/parasitics/TT.spef \
                 POWER_SPEF_TILE=$(BUILD)/signoff/tsort_tile/parasitics/TT.spef
-.PHONY: signoff signoff-tile signoff-top
-# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+.PHONY: signoff signoff-tile signoff-top signoff-eco
+# SIGNOFF_FLAGS=--record writes every level's figures to runs/signoff.csv.
 # The release bars take a run of their own, which compares its figures with
 # that record, in its own folder so that the recorded run's reports stay.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks check-floorplan-top-bad $(FINAL_CHECKS)
+signoff: signoff-tile signoff-top signoff-eco
+	$(MAKE) -k own-checks check-floorplan-top-bad check-eco-edits-bad $(FINAL_CHECKS)
 signoff-tile: $(BUILD)/tsort_tile/layout/final.def $(BUILD)/tsort_tile/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort_tile.toml --out $(SIGNOFF_OUT)/tsort_tile
 signoff-top: signoff-tile $(BUILD)/tsort/layout/final.def $(BUILD)/tsort/layout/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tsort.toml --out $(SIGNOFF_OUT)/tsort
+signoff-eco: signoff-top $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds \
+             $(ECO_BUILD)/layout/final.v
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(ECO).toml --out $(SIGNOFF_OUT)/$(ECO)
 
 .PHONY: signoff-release handoff
 signoff-release:
-	$(MAKE) signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
+	$(MAKE) signoff-tile signoff-top signoff-eco SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
 
 # The hand-off views and their checks, the power report, the integration
 # tables and the pictures, after make signoff; RUN and COMMIT name the build

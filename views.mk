@@ -8,8 +8,9 @@ VIEWS          := $(BUILD)/views
 VIEWS_WORK     := $(BUILD)/views-work
 VIEWS_CHECK    := $(VIEWS_WORK)/check
 VIEW_LEVELS    := tsort tsort_tile
-# The level whose layout gives the top's views
-VIEW_TOP_SOURCE ?= tsort
+# The level whose layout gives the top's views: ECO 2's top, which release
+# 1.4 hands over with the base tile (VIEW_TOP_SOURCE=tsort gives the base's)
+VIEW_TOP_SOURCE ?= $(ECO)
 view_source     = $(if $(filter tsort,$(1)),$(VIEW_TOP_SOURCE),$(1))
 VIEW_MODES     := func shift
 VIEW_CORNERS   := $(TILE_VIEW_CORNERS)

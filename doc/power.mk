@@ -5,7 +5,7 @@
 # parasitics. Its log, both levels' sign-off reports and the specification's
 # IR budget then give doc/power.rst. RUN and COMMIT name the build, as in
 # make power-report RUN=closure-2 COMMIT=8d7667c. The top is the one that the
-# hand-off views take (VIEW_TOP_SOURCE).
+# hand-off views take (VIEW_TOP_SOURCE), ECO 2's with its patched bench.
 
 POWER_REPORT           := doc/power.rst
 POWER_REPORT_WORK      ?= $(BUILD)/checks-power
@@ -23,6 +23,7 @@ POWER_PREVIOUS         ?= release-1.2 runs/data/release-1.2-power.log
 # checked here rather than listed as prerequisites. The table is written on
 # a missed target too, and make then ends with the check's status.
 .PHONY: power-report
+power-report: POWER_BENCH_DIR = $(if $(filter $(ECO),$(VIEW_TOP_SOURCE)),$(ECO_SRC)/)
 power-report:
 	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then echo "power-report: give RUN=NAME COMMIT=HASH"; exit 2; fi
 	@for file in $(POWER_REPORT_TOP) $(POWER_REPORT_TILE) $(POWER_REPORT_SPEF_TOP) $(POWER_REPORT_SPEF_TILE) \

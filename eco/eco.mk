@@ -111,3 +111,24 @@ $(ECO_BUILD)/layout/final.gds: $(ECO_BUILD)/layout/final.def $(BUILD)/tsort_tile
 	  --cells $(KIT_CELL_GDS) $(BUILD)/tsort_tile/layout/final.gds --allow-empty fakeregfile_128x64 --top tsort --out $@
 
 eco-layout: $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds $(ECO_BUILD)/layout/final.v
+
+# ----------------------------------------------------------------------------
+# The edits' comparison on a bad input
+# ----------------------------------------------------------------------------
+# With bit 18 left out of the clear's gate, any write of TILE_STATUS clears
+# the flag, which the comparison with the patched synthesis must refuse
+ECO_BAD := $(BUILD)/checks/bad
+.PHONY: check-eco-edits-bad
+check-eco-edits-bad: $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)
+	@mkdir -p $(ECO_BAD)
+	sed 's/B = "bit18" }/B = "accept \& write" }/' $(ECO_PATCHES)/patch.toml > $(ECO_BAD)/patch_any_write.toml
+	@if cmp -s $(ECO_PATCHES)/patch.toml $(ECO_BAD)/patch_any_write.toml; then \
+	  echo "check-eco-edits-bad: bit 18 was not taken out"; exit 2; fi
+	set +e; python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< \
+	  --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort --liberty $(KIT_LIBS_TYP) \
+	  --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_BAD)/patch_any_write.toml \
+	  --tcl $(ECO_BAD)/eco_edits.tcl --nets $(ECO_BAD)/eco_nets.txt > $(ECO_BAD)/eco_edits.log 2>&1; status=$$?; set -e; \
+	grep -E '^(FIGURE eco_inputs|FAIL|PASS)' $(ECO_BAD)/eco_edits.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q 'slot_stall.*another function' $(ECO_BAD)/eco_edits.log; then \
+	  echo "check-eco-edits-bad: exit 1 on the slot-stall flags, as expected"; \
+	else echo "check-eco-edits-bad: expected exit 1 on the slot-stall flags, got $$status"; exit 1; fi
