@@ -102,7 +102,7 @@ set sram_bottom [expr {$m4_origin - $pin_centre + \
 # such places in every 144 nm, the edge takes the one 15 nm past a vertical
 # M1/M3 track. With the edge 3 nm past a track instead, the router reached
 # 40 % of a mirrored memory's pins by a via from M5 on the pin, whose M4
-# patch ran into the supply stripes (run top-pins-1).
+# patch ran into the supply stripes (run area-trial-1).
 set m5_grid [$block findTrackGrid [[$block getTech] findLayer M5]]
 set m5_origin [to_microns [lindex [$m5_grid getGridX] 0]]
 set m5_pitch  [expr {[to_microns [lindex [$m5_grid getGridX] 1]] - $m5_origin}]
