@@ -555,8 +555,8 @@ register block. The kit's hold buffers exist only in sizes below x1,
 which the layout does not use, so BUFx2 (17.6 ps at FF) or the two inverters
 in series (17.1 ps) serve as delay cells.
 
-Instances are named ``spare_<region>_g<n>_<role><k>``, such as
-``spare_core_g0_ao210`` (role ao21, index 0), and the tie net of the group
+Instances are named ``spare_<region>_g<n>_<role>_<k>``, such as
+``spare_core_g0_ao21_0``, and the tie net of the group
 ``spare_<region>_g<n>_low``.
 
 13.2 Spread

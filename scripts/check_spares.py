@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 
 from check_common import CheckError, figure, read_text, run_main
 
-# spare_<region>_g<n>_<role><k>; a separator before the index is read too
+# spare_<region>_g<n>_<role>_<k>, and the older form without the separator
 SPARE_RE = re.compile(r"^spare_(?P<region>.+?)_g(?P<group>\d+)_(?P<role>[a-z0-9]+?)(?:_(?P<index>\d+))?$")
 SIGNAL_USES = ("SIGNAL", "CLOCK")
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB)")
@@ -196,7 +196,7 @@ def expected_members(cells):
 
 
 def split_member(member, roles):
-    """(role, index) of a member name such as ao210, or None."""
+    """(role, index) of a member name such as ao210 (ao21_0), or None."""
     found = [(role, member[len(role):]) for role in roles
              if member.startswith(role) and member[len(role):].isdigit()]
     return found[0] if len(found) == 1 else None

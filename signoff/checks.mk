@@ -386,11 +386,11 @@ SPARES_CASE_GROUPS := spare_core_g0 spare_core_g1
 SPARES_FAULTS      := input-on-logic output-driving wrong-cell on-chain group-removed truncated
 SPARES_BAD         := $(addprefix check-spares-bad-,$(SPARES_FAULTS))
 SPARES_EXIT         = $(if $(filter truncated,$(1)),2,1)
-SPARES_ARGS_on-chain       := --used spare_core_g0_ff0
-SPARES_LINE_input-on-logic := ^FAIL: spare_core_g0_nand0 B is on
-SPARES_LINE_output-driving := ^FAIL: spare_core_g0_buf0 Y drives
-SPARES_LINE_wrong-cell     := ^FAIL: spare_core_g0_buf1 is BUFx2
-SPARES_LINE_on-chain       := ^FAIL: spare_core_g0_ff0 drives a scan chain
+SPARES_ARGS_on-chain       := --used spare_core_g0_ff_0
+SPARES_LINE_input-on-logic := ^FAIL: spare_core_g0_nand_0 B is on
+SPARES_LINE_output-driving := ^FAIL: spare_core_g0_buf_0 Y drives
+SPARES_LINE_wrong-cell     := ^FAIL: spare_core_g0_buf_1 is BUFx2
+SPARES_LINE_on-chain       := ^FAIL: spare_core_g0_ff_0 drives a scan chain
 SPARES_LINE_group-removed  := ^FAIL: core: .* beyond
 SPARES_LINE_truncated      := ^CHECK ERROR: .*COMPONENTS says
 
@@ -414,7 +414,7 @@ spares_gating = python3 scripts/check_gating.py --netlist $(1) --top gating_case
   --min-pct $(GATED_MIN_PCT)
 check-spares-gating:
 	$(call expect_exit,spares_gating,0,$(call spares_gating,$(SPARES_CASE)/gating_spares.v))
-	sed 's/ff1 (.CLK(spare_core_g0_low), .D(spare_core_g0_low))/ff1 (.CLK(clk), .D(d[0]), .QN())/' \
+	sed 's/ff_1 (.CLK(spare_core_g0_low), .D(spare_core_g0_low))/ff_1 (.CLK(clk), .D(d[0]), .QN())/' \
 	  $(SPARES_CASE)/gating_spares.v > $(BAD)/gating_spare_used.v
 	@! cmp -s $(SPARES_CASE)/gating_spares.v $(BAD)/gating_spare_used.v || { echo "the edit changed nothing"; exit 2; }
 	$(call expect_exit,spares_gating_used,1,$(call spares_gating,$(BAD)/gating_spare_used.v))

@@ -16,8 +16,8 @@ module gating_case(clk, enable, d, q);
   DFFHQNx1_ASAP7_75t_R reg3 (.CLK(gated_clk), .D(d[3]), .QN(q[3]));
 
   TIELOx1_ASAP7_75t_R spare_core_g0_tie (.L(spare_core_g0_low));
-  ICGx1_ASAP7_75t_R spare_core_g0_icg0 (.ENA(spare_core_g0_low), .SE(spare_core_g0_low),
+  ICGx1_ASAP7_75t_R spare_core_g0_icg_0 (.ENA(spare_core_g0_low), .SE(spare_core_g0_low),
     .CLK(spare_core_g0_low));
-  DFFHQNx1_ASAP7_75t_R spare_core_g0_ff0 (.CLK(spare_core_g0_low), .D(spare_core_g0_low));
-  DFFHQNx1_ASAP7_75t_R spare_core_g0_ff1 (.CLK(spare_core_g0_low), .D(spare_core_g0_low));
+  DFFHQNx1_ASAP7_75t_R spare_core_g0_ff_0 (.CLK(spare_core_g0_low), .D(spare_core_g0_low));
+  DFFHQNx1_ASAP7_75t_R spare_core_g0_ff_1 (.CLK(spare_core_g0_low), .D(spare_core_g0_low));
 endmodule

@@ -80,21 +80,21 @@ def fault(args):
 
     if args.fault == "input-on-logic":
         # One input of a spare NAND off its tie net onto a logic net
-        term = (f"{args.group[0]}_nand0", "B")
+        term = (f"{args.group[0]}_nand_0", "B")
         by_name[f"{args.group[0]}_low"].remove(term)
         by_name[logic].append(term)
     elif args.fault == "output-driving":
         # A spare buffer's output joins a logic net as a second driver would
-        by_name[logic].append((f"{args.group[0]}_buf0", "Y"))
+        by_name[logic].append((f"{args.group[0]}_buf_0", "Y"))
     elif args.fault == "wrong-cell":
         # The stronger spare buffer swapped for a weaker one
-        name = f"{args.group[0]}_buf1"
+        name = f"{args.group[0]}_buf_1"
         components = [statement.replace("BUFx4_", "BUFx2_") if statement.split()[1] == name else statement
                       for statement in components]
     elif args.fault == "on-chain":
         # A spare flop's output onto a net that feeds a scan input
         chain = next(name for name, terms in nets if any(pin == "SI" for _, pin in terms))
-        by_name[chain].append((f"{args.group[0]}_ff0", "QN"))
+        by_name[chain].append((f"{args.group[0]}_ff_0", "QN"))
     elif args.fault == "group-removed":
         prefix = args.group[-1] + "_"
         components = [statement for statement in components if not statement.split()[1].startswith(prefix)]
