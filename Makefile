@@ -322,6 +322,11 @@ top_floorplan_check = python3 $(FLOORPLAN_CHECK) --level tsort --def $(1) --sett
 check-floorplan-top: $(TOP_FLOORPLAN_INPUTS)
 	$(call top_floorplan_check,$<)
 
+# ECO 2's top, whose placement and pins are the base's
+.PHONY: check-floorplan-top-eco
+check-floorplan-top-eco: $(ECO_BUILD)/layout/final.def $(TOP_FLOORPLAN_INPUTS)
+	$(call top_floorplan_check,$<)
+
 # The same check with memory 4 moved 48 nm east, its pin edge 3 nm past an
 # M3 track as in the build that left violations at its pins
 .PHONY: check-floorplan-top-bad

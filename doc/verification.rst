@@ -53,10 +53,23 @@ floorplan     tile starting utilization, 2:1 core  the rule's PASS or FAIL line 
                                                                                          7.3; 10 um
 power-        top's M9 feed points against the     the check's PASS or FAIL line         equal
 sources       bump list of its power stage
+spares        every spare group's mix, ties, open  the rules' PASS or FAIL lines         every rule
+              outputs and chains
+              farthest logic cell of a crowded     ``LEVEL_spares_REGION_reach_um``      <= 36 um
+              grid cell from a group
+eco-edits     ECO 2's register and clock-gate      ``eco_inputs_differing``              0
+              inputs against the patched RTL's
+              synthesis
 ============  ===================================  ====================================  ==========
 
-Gating, SLVT share, reset and scan are judged for each level on its own
-netlist. Power and flat timing take both levels together, with the tile's
+Gating, SLVT share, reset, scan and spares are judged for each level on its
+own netlist, ECO 2's top (``tsort_eco2``) included, whose layout stage is its
+final one and whose spare check allows the spares that its edits connect.
+Power, the power goals, the tile power, flat timing and the top's floorplan
+rules run on ECO 2's top too (``check-power-eco``, ``check-flat-timing-eco``,
+``check-floorplan-top-eco``), its power with the patched bench. The
+comparison of ECO 2's edits screens over 4,096 random register states and is
+no proof; the equivalence check of sign-off decides. Power and flat timing take both levels together, with the tile's
 netlist used for all eight copies, and the power goals read the power
 check's figures (standard cells at most release 1.2's 3.859 mW idle, 21.027
 mW partial and 72.637 mW at full load, run release-1.2). Entry gating is judged on the RTL, in the
@@ -71,7 +84,7 @@ applies to runs in which the tiles insert.
 (``check-gating``, ``check-vt``, ``check-reset-x``, ``check-scan``,
 ``check-power``, ``check-power-goals``, ``check-tile-power``,
 ``check-flat-timing``, ``check-entry-gating``, ``check-floorplan`` (tile),
-``check-floorplan-top``, ``check-power-sources``). The per-level checks also have a target for each
+``check-floorplan-top``, ``check-power-sources``, ``check-spares``). The per-level checks also have a target for each
 level, such as ``check-scan-tsort_tile``. Logs and work files are kept under
 ``build/checks``.
 
@@ -328,6 +341,14 @@ Target                          Bad input                                   Expe
                                 2,050 sites (release 1.2's core width)      outline 2.135:1
 ``check-floorplan-top-bad``     the placed top with memory 4 moved 48 nm    pin edge off its M3 track   1
 ``check-power-sources-bad``     release 1.2's bump list                     87 points differ            1
+``check-spares-bad-FAULT``      a tile DEF excerpt of two spare groups      the fault's own FAIL line   1
+                                with one fault each: an input on a logic
+                                net, an output driving a net, a wrong
+                                cell, a used flop on a chain, a group
+                                removed
+``check-spares-bad-truncated``  the same excerpt cut short                  refused as unreadable       2
+``check-eco-edits-bad``         ECO 2's patch with bit 18 left out of the   slot-stall flags differ     1
+                                clear, so that any write clears             (lanes 0 and 7 of 8)
 ==============================  ==========================================  ==========================  ======
 
 The flat-timing case has a clock buffer inside its block, and its targets

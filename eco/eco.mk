@@ -64,7 +64,7 @@ $(ECO_EDITS): $(ECO_BUILD)/synth/netlist.v $(BUILD)/tsort/synth/netlist.v $(ECO_
 	@mkdir -p $(@D)
 	python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort \
 	  --liberty $(KIT_LIBS_TYP) --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_PATCHES)/patch.toml \
-	  --tcl $@.new --nets $(@D)/nets.txt | tee $(@D)/edits.log
+	  --tcl $@.new --nets $(@D)/nets.txt --used $(@D)/spares_used.txt | tee $(@D)/edits.log
 	mv $@.new $@
 
 .PHONY: eco-edits
@@ -127,7 +127,8 @@ check-eco-edits-bad: $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF
 	set +e; python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< \
 	  --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort --liberty $(KIT_LIBS_TYP) \
 	  --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_BAD)/patch_any_write.toml \
-	  --tcl $(ECO_BAD)/eco_edits.tcl --nets $(ECO_BAD)/eco_nets.txt > $(ECO_BAD)/eco_edits.log 2>&1; status=$$?; set -e; \
+	  --tcl $(ECO_BAD)/eco_edits.tcl --nets $(ECO_BAD)/eco_nets.txt --used $(ECO_BAD)/eco_used.txt \
+	  > $(ECO_BAD)/eco_edits.log 2>&1; status=$$?; set -e; \
 	grep -E '^(FIGURE eco_inputs|FAIL|PASS)' $(ECO_BAD)/eco_edits.log | head -n 12; \
 	if [ $$status -eq 1 ] && grep -q 'slot_stall.*another function' $(ECO_BAD)/eco_edits.log; then \
 	  echo "check-eco-edits-bad: exit 1 on the slot-stall flags, as expected"; \

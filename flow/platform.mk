@@ -44,7 +44,7 @@ export KIT_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *_SL
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# One group, role:cell, as doc/plan.rst section 13 derives it
+# One group, role:cell, as the specification derives it in section 13
 spare_cell = $(1):$(2)_ASAP7_75t_R
 export SPARE_CELLS    ?= $(call spare_cell,inv,INVx1) $(call spare_cell,inv,INVx1) \
                          $(call spare_cell,nand,NAND2x1) $(call spare_cell,nand,NAND2x1) \

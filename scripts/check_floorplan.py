@@ -21,6 +21,8 @@ PLAIN_FLOPS = re.compile(r"^(DFFHQN|DFFHQx|DFFLQ)")
 SCAN_FLOPS = re.compile(r"^SDF")
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 SYNCHRONIZER = re.compile(r"sync[./\\]")
+# Spare cells stay plain flops and held gates, off the chains (specification, section 13)
+SPARE = re.compile(r"^spare_")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
 
 # ----------------------------------------------------------------------------
@@ -506,14 +508,16 @@ def lane_centre(design, group):
 def check_scan(report, design, macros, tile_chains, balance=None):
     components = design["components"]
     plain = [name for name, entry in components.items()
-             if PLAIN_FLOPS.match(entry["master"])]
+             if PLAIN_FLOPS.match(entry["master"]) and not SPARE.match(name)]
     unswapped = [name for name, entry in components.items()
                  if FLOP_MASTERS.match(entry["master"]) and not SCAN_FLOPS.match(entry["master"])
-                 and not SYNCHRONIZER.search(name)]
+                 and not SYNCHRONIZER.search(name) and not SPARE.match(name)]
+    spares = [name for name, entry in components.items()
+              if FLOP_MASTERS.match(entry["master"]) and SPARE.match(name)]
     scan = [name for name, entry in components.items() if SCAN_FLOPS.match(entry["master"])]
     left = sorted(set(plain + unswapped))
     report.check("scan flops", bool(scan) and not left,
-                 f"{len(scan)} scan flops, {len(left)} flops not swapped {left[:3]}")
+                 f"{len(scan)} scan flops, {len(left)} flops not swapped {left[:3]}, {len(spares)} spare flops apart")
 
     chains, stitched, linked = trace_chains(design, macros, tile_chains)
     if not stitched:
@@ -539,7 +543,8 @@ def check_gate_enables(report, design, macros):
     """Every clock gate's test enable reaches the scan enable port through buffers alone."""
     drivers = pin_directions(design, macros)
     net_of = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
-    gates = [name for name, entry in design["components"].items() if entry["master"].startswith("ICG")]
+    gates = [name for name, entry in design["components"].items()
+             if entry["master"].startswith("ICG") and not SPARE.match(name)]
     wrong = []
     for gate in gates:
         net = net_of.get((gate, "SE"))

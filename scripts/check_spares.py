@@ -232,6 +232,7 @@ def main():
     parser.add_argument("--tie-cell", required=True)
     parser.add_argument("--open-region", required=True, help="region of the cells outside every group")
     parser.add_argument("--pitch", type=float, required=True, help="largest grid cell edge in um")
+    parser.add_argument("--reach", type=float, required=True, help="farthest a logic cell may lie from a group, um")
     parser.add_argument("--min-cells", type=int, required=True, help="logic cells of a grid cell that needs a group")
     parser.add_argument("--used", nargs="*", default=[], help="spares that a change has connected")
     parser.add_argument("--report", help="the placement stage's group list (spares.csv)")
@@ -377,7 +378,7 @@ def main():
                 failures["chains"].append(f"{name} drives a scan chain")
 
     # Reach: every logic cell of a grid cell that needs a group lies within
-    # the grid cell's diagonal of a group of its region
+    # the reach of a group of its region
     centres = defaultdict(list)
     for (region, index), found in groups.items():
         points = [centre(design, masters, name) for name, _ in found.values()]
@@ -407,13 +408,13 @@ def main():
                 farthest = max(farthest, distance)
                 if key in needing:
                     reach = max(reach, distance)
-                    if distance > grid.diagonal + 1e-6:
+                    if distance > args.reach + 1e-6:
                         far.append((distance, key, x, y))
         if far:
             worst = max(far)
             where = "none" if math.isinf(worst[0]) else f"the nearest {worst[0]:.2f} um away"
             failures["reach"].append(f"{region}: {len(far)} logic cells in {len({item[1] for item in far})} grid "
-                                     f"cells lie beyond {grid.diagonal:.2f} um of a group, the farthest at "
+                                     f"cells lie beyond {args.reach:.2f} um of a group, the farthest at "
                                      f"({worst[2]:.2f}, {worst[3]:.2f}) um with {where}")
         row.update(grid=f"{grid.columns}x{grid.rows}", diagonal=f"{grid.diagonal:.2f}", needing=len(needing),
                    reach="none" if math.isinf(reach) else f"{reach:.2f}",

@@ -455,6 +455,7 @@ def main():
     parser.add_argument("--patch", required=True, help="the ECO's patch description")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--nets", required=True, help="list of the nets whose pins change")
+    parser.add_argument("--used", required=True, help="list of the spares that the edits connect")
     args = parser.parse_args()
 
     edit = Edit(args)
@@ -467,6 +468,9 @@ def main():
         print("FAIL: the edited layout does not have the patched RTL's functions")
         return 1
     edit.write_tcl(args.tcl, args.patch)
+    with open(args.used, "w") as handle:
+        for name in edit.used:
+            handle.write(name + "\n")
     print("PASS: every register and clock gate input has the patched RTL's function")
     return 0
 

@@ -6,16 +6,22 @@
 # failure does not hide the others.
 
 CHECKS          := $(BUILD)/checks
-CHECK_LEVELS    := tsort_tile tsort
+CHECK_LEVELS    := tsort_tile tsort $(ECO)
 CELL_MODELS     := $(KIT_DIR)/verilog/stdcell
 MEMORY_MODELS   := tb/models/tsort_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
 MACROS          := tsort_tile fakeregfile_128x64
 
-# Netlist of a level at a stage: synth, or a layout stage with its .v rule
-level_netlist   = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(2).v)
+# A level's stage: the ECO's layout has its final stage alone, on which every
+# layout stage's check runs
+level_stage     = $(if $(filter $(ECO),$(1)),$(if $(filter synth,$(2)),synth,final),$(2))
 
-# A level's blocks, each with the netlist of the same stage
-level_blocks    = $(if $(filter tsort,$(1)),$(call level_netlist,tsort_tile,$(2)))
+# Netlist of a level at a stage: synth, or a layout stage with its .v rule
+level_netlist   = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(call level_stage,$(1),$(2)).v)
+
+# A level's blocks, each with the netlist of the same stage. The ECO's level
+# is the top module with its own netlist, and the base tile.
+level_blocks    = $(if $(filter tsort $(ECO),$(1)),$(call level_netlist,tsort_tile,$(2)))
+level_top       = $(if $(filter $(ECO),$(1)),tsort,$(1))
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -23,6 +29,9 @@ level_blocks    = $(if $(filter tsort,$(1)),$(call level_netlist,tsort_tile,$(2)
 GATED_MIN_PCT      := 90
 SLVT_MAX_PCT       := 25
 CHAIN_MAX_FLOPS    := 1024
+# Farthest a logic cell may lie from a spare group: two legs of 36 um cost
+# up to 94 ps at SS, 7.5 % of the clock period (specification, section 13)
+SPARE_REACH_UM     := 36
 IDLE_MAX_PCT       := 15
 PARTIAL_MAX_PCT    := 40
 # Standard cells in mW: no workload above release 1.2 (run release-1.2)
@@ -36,7 +45,7 @@ POWER_GOAL_FULL_MW    := 72.637
 .PHONY: own-checks check-gating check-vt check-reset-x check-scan check-power check-tile-power check-flat-timing
 own-checks: check-gating check-vt check-reset-x check-scan check-power check-power-goals check-tile-power \
             check-flat-timing check-entry-gating check-floorplan check-floorplan-top check-power-sources \
-            check-spares
+            check-spares check-power-eco check-flat-timing-eco check-floorplan-top-eco
 
 # ----------------------------------------------------------------------------
 # Clock gating and threshold voltage
@@ -52,15 +61,15 @@ check-vt: $(VT_TARGETS)
 
 $(GATING_TARGETS): check-gating-%: $$(call level_netlist,$$*,$$(GATING_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_gating.py --netlist $< --top $* --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
+	python3 scripts/check_gating.py --netlist $< --top $(call level_top,$*) --liberty $(KIT_LIBS_TYP) --macro $(MACROS) \
 	  --level $* --min-pct $(GATED_MIN_PCT) | tee $(CHECKS)/gating_$*.log
 
 # A layout stage is counted from its DEF, which also lists the physical cells
-vt_input = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(VT_STAGE).def)
+vt_input = $(if $(filter synth,$(VT_STAGE)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/$(call level_stage,$(1),$(VT_STAGE)).def)
 
 $(VT_TARGETS): check-vt-%: $$(call vt_input,$$*)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $*,--def $<) \
+	python3 scripts/check_vt.py $(if $(filter synth,$(VT_STAGE)),--netlist $< --top $(call level_top,$*),--def $<) \
 	  --liberty $(KIT_LIBS_TYP) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
 	  --level $* --max-pct $(SLVT_MAX_PCT) | tee $(CHECKS)/vt_$*.log
 
@@ -112,11 +121,11 @@ RESET_X_TARGETS := $(addprefix check-reset-x-,$(CHECK_LEVELS))
 check-reset-x: $(RESET_X_TARGETS)
 
 $(RESET_X_TARGETS): check-reset-x-%: $$(call level_netlist,$$*,$$(RESET_X_STAGE)) \
-                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$*_reset_tb.sv
+                                     $$(call level_blocks,$$*,$$(RESET_X_STAGE)) tests/reset_x/$$(call level_top,$$*)_reset_tb.sv
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_reset_x.py --sim "$(SIM) $(SIM_NETLIST)" --level $* \
 	  --netlist $(filter %.v,$^) --models $(MEMORY_MODELS) \
-	  --harness tests/reset_x/$*_reset_tb.sv --harness-top $*_reset_tb \
+	  --harness tests/reset_x/$(call level_top,$*)_reset_tb.sv --harness-top $(call level_top,$*)_reset_tb \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS)/reset_x_$* | tee $(CHECKS)/reset_x_$*.log
 
 # ----------------------------------------------------------------------------
@@ -131,7 +140,7 @@ check-scan: $(SCAN_TARGETS)
 
 $(SCAN_TARGETS): check-scan-%: $$(call level_netlist,$$*,$$(SCAN_STAGE)) $$(call level_blocks,$$*,$$(SCAN_STAGE))
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $* \
+	python3 scripts/check_scan.py --sim "$(SIM) $(SIM_NETLIST)" --level $* --netlist $< --top $(call level_top,$*) \
 	  $(if $(word 2,$^),--block tsort_tile=$(word 2,$^)) \
 	  --macro $(addprefix fakeregfile_128x64=,$(MEMORY_MODELS)) --liberty $(KIT_LIBS_TYP) \
 	  --cell-models $(CELL_MODELS) --clock $($*_CLOCKS) --hold scan_en=1 test_mode=1 \
@@ -148,7 +157,8 @@ POWER_SPEF_TOP  ?=
 POWER_SPEF_TILE ?=
 POWER_LEVEL     ?= tsort
 POWER_NAME      ?= power
-POWER_BENCH     := rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv
+POWER_BENCH_DIR ?=
+POWER_BENCH      = $(addprefix $(POWER_BENCH_DIR),rtl/tsort_pkg.sv model/tsort_model_pkg.sv tb/tsort_tb.sv)
 
 power_options = --sim "$(SIM) $(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" --pnr "$(PNR)" \
   --top tsort --models $(MEMORY_MODELS) --bench $(POWER_BENCH) --bench-top tsort_tb \
@@ -199,20 +209,30 @@ SPARES_USED  ?=
 
 tsort_tile_SPARE_REGION := --open-region core --pitch $(TILE_SPARE_PITCH) --min-cells $(TILE_SPARE_MIN_CELLS)
 tsort_SPARE_REGION      := --open-region top --pitch $(TOP_SPARE_PITCH) --min-cells $(TOP_SPARE_MIN_CELLS)
+$(ECO)_SPARE_REGION     := $(tsort_SPARE_REGION)
 
 # $(1) level, $(2) DEF
 spares_check = python3 scripts/check_spares.py --def $(2) --lef $(KIT_CELL_LEFS) --macro $(MACROS) \
-  --cells $(SPARE_CELLS) --tie-cell $(SPARE_TIE_CELL) $($(1)_SPARE_REGION)
+  --cells $(SPARE_CELLS) --tie-cell $(SPARE_TIE_CELL) --reach $(SPARE_REACH_UM) $($(1)_SPARE_REGION)
 
 SPARES_TARGETS := $(addprefix check-spares-,$(CHECK_LEVELS))
 .PHONY: check-spares $(SPARES_TARGETS)
 check-spares: $(SPARES_TARGETS)
 
 # Every stage writes its DEF beside its database
-$(SPARES_TARGETS): check-spares-%: $$(BUILD)/$$*/layout/$$(SPARES_STAGE).odb
+# The ECO's level takes the base top's group list and its own used spares
+$(SPARES_TARGETS): check-spares-%: $$(BUILD)/$$*/layout/$$(call level_stage,$$*,$$(SPARES_STAGE)).odb
 	@mkdir -p $(CHECKS)
-	$(call spares_check,$*,$(<:.odb=.def)) --report $(BUILD)/$*/reports/spares.csv --level $* \
-	  $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(CHECKS)/spares_$*.log
+	$(call spares_check,$*,$(<:.odb=.def)) --report $(BUILD)/$(call level_top,$*)/reports/spares.csv --level $* \
+	  $(if $(filter $(ECO),$*),--used $$(cat $(ECO_BUILD)/edits/spares_used.txt),$(if $(SPARES_USED),--used $(SPARES_USED))) \
+	  | tee $(CHECKS)/spares_$*.log
+
+# ECO 2's top on its own parasitics, with the patched bench
+ECO_POWER = POWER_LEVEL=$(ECO) POWER_NAME=power_eco POWER_BENCH_DIR=$(ECO_SRC)/ \
+            $(if $(POWER_SPEF_TOP),POWER_SPEF_TOP=$(BUILD)/signoff/$(ECO)/parasitics/TT.spef)
+.PHONY: check-power-eco
+check-power-eco: $(ECO_SRC)/applied
+	$(MAKE) check-power-goals check-tile-power $(ECO_POWER)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -247,6 +267,11 @@ check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT
 	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) --macro-libs $(KIT_SRAM_LIB) \
 	  --views $(call tile_lib,slow) $(call tile_lib,fast) \
 	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/$(FLAT_NAME) | tee $(CHECKS)/$(FLAT_NAME).log
+
+# ECO 2's top with the base tiles
+.PHONY: check-flat-timing-eco
+check-flat-timing-eco:
+	$(MAKE) check-flat-timing FLAT_TOP_LEVEL=$(ECO) FLAT_NAME=flat_timing_eco
 
 # ============================================================================
 # Bad inputs

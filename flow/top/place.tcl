@@ -112,12 +112,6 @@ dict set chain_lengths $fabric_chain [stitch_scan_chain "scan_in\[$fabric_chain\
   "scan_out\[$fabric_chain\]" [lindex [scan_columns $fabric_flops 1] 0]]
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-# After the chains, so that no spare flop joins one
-place_spares top $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
-
-# ----------------------------------------------------------------------------
 # Port buffers and repeaters
 # ----------------------------------------------------------------------------
 # test_mode is freed for the buffers alone, since its net spans all eight
@@ -308,6 +302,14 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 adopt_region_cells
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the chains, so that no spare flop joins one, and after the port
+# buffers, repeaters and repair, so that the cells at the pins, in the
+# channels and beside the memories get groups of their own
+place_spares top $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Legalization and reports
