@@ -18,6 +18,7 @@ from collections import Counter
 # Kind of a cell from its instance name, first match wins
 NAME_KINDS = [
     ("tap and end cells",       r"^TAP_"),
+    ("spare cells",             r"^spare_"),
     ("port buffers",            r"^(input|output)\d+$"),
     ("port repeaters",          r"^port_repeater\d*$"),
     ("clock tree buffers",      r"^clkbuf"),
