@@ -22,6 +22,17 @@ derived size. The nets over the tiles (at most 170 of the band's 277 M6
 tracks, the longest output path about 342 ps of 655 ps), the refill and key
 paths (about 190 ps of a 625 ps half period), the IR drop (tile about
 0.23 % at 8.6 mW, top about 1.33 %) and the memories' pins showed no fault.
+R41 to R52 come from a review of release 1.4's spare cells (Jolieta-TSORT
+Specification, section 13) and of ECO 2, which makes ``SLOT_STALL`` write-1-to-clear
+from spare cells on the base top. It was held after the first build of the
+stage and the ECO's scripts, by a reviewer who had no part in them, and
+worked through them a register port reset in the middle of a
+``TILE_STATUS`` write, a clear meeting a set, the distance from the spares to
+the changed logic, the spare flop's clock and scan, the spares against
+utilization, IR drop and hold, and the nets rerouted against the held
+layers. It found the ECO equivalent to the patched RTL (its own proof of
+both ECO builds), M6 to M9 unchanged, every new path met and the set winning
+over a clear; the rows record what it could show.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -248,8 +259,14 @@ The findings and their fixes are listed below.
      - A ``TILE_STATUS`` read that the core performs and the bus abandons at a
        register port reset clears the flag without delivering it.
      - low
-     - None; the loss is stated in the Interface Specification, section 9.3.
-     - Not tested: the ports cannot show whether the core performed the read.
+     - Releases 1.1 to 1.3: none, the loss is stated. Release 1.4 (ECO 2): a
+       read leaves the flag, which a write of bit 18 clears (Interface
+       Specification, sections 7.2 and 9.3).
+     - Release 1.4: bench ``test=slot_stall_clear`` on the patched RTL (a
+       read leaves the flag; a register port reset alone, and at 20 points
+       of a clearing write, clears the flag at most once and changes nothing
+       else); the same test fails on the base RTL. Releases 1.1 to 1.3: not
+       tested, since the ports cannot show whether the core performed the read.
    * - R24
      - The ECO's flops must be scan flops on a chain of their own clock, and
        their clock gate must open in shift, or scan loses coverage of the
@@ -415,3 +432,95 @@ The findings and their fixes are listed below.
      - Channel 150 sites, halo four rows (20 sites); the spine is rounded up
        to whole rows.
      - Own check floorplan of the top (spine, die).
+   * - R41
+     - The top's spare groups were made before the port buffers, repeaters
+       and repair buffers existed (one group outside the lanes and control,
+       legs up to 360 um), and once made after repair, the placement-group
+       adoption of repair moved 29 spares of that region into the lanes'
+       groups.
+     - high
+     - Groups are made after the placement stage's repair, and adoption
+       skips spares (section 13.2).
+     - Own check spares on both levels and ECO 2 (reach and region of every
+       group); sign-off slack of the rebuilt top.
+   * - R42
+     - The spare check measured the straight line to a group's centre, the
+       plan prices the leg along the routing axes to the group's farthest
+       cell (a lane cell 24.0 um from a centre had a 37.5 um leg).
+     - medium
+     - The check measures the leg to the corner of the group's box that is
+       farthest, against the plan's limit of 36 um (section 13.3).
+     - Own check spares, and its bad input with a group removed.
+   * - R43
+     - The plan's timing claims used release 1.3's sign-off slack, not a
+       build with spares.
+     - medium
+     - Section 13.3 gives the slack of the base with spares.
+     - Sign-off slack of the base levels.
+   * - R44
+     - "A spare cannot cost hold" is false for ECO 2: the port nets that it
+       takes bypass the port buffers (hold at FF into the address error
+       from 77.7 to 33.7 ps), and the spare flop on wdata_q's gate leaf
+       delays that leaf (0.6 ps at FF).
+     - medium
+     - Section 13.3 states both; an ECO is timed for hold at every corner.
+     - Sign-off slack of ECO 2 (hold at SS and FF).
+   * - R45
+     - The groups' count follows the pitch, not every fix: a change in each
+       of a tile's 128 entries needs 128 cells of one kind, and ECO 2's hold
+       fix took a second BUFx2 from another group.
+     - medium
+     - Section 13.1 states the largest change that the groups can serve;
+       a change in every entry is a new base, not a metal-only change.
+     - Not testable; the ECO's record lists the spares taken.
+   * - R46
+     - The plan had no rule for logic that a change leaves dead.
+     - medium
+     - Section 13.4: it stays placed with its inputs on their nets, held by
+       their drivers, and its output open.
+     - Sign-off frozen (no cell removed) and structure.
+   * - R47
+     - A register port reset abandons a write on the bus, but the slave may
+       take a pipelined next address one ``hclk`` later while the core
+       performs the abandoned write; with the request synchronizer's first
+       stage resolving late, the margin is -4.5 ps at FF, and the
+       abandoned clear could land on another register. The hazard predates
+       ECO 2, which now reaches it.
+     - medium
+     - None in release 1.4: the change is metal-only and leaves the
+       handshake as it is. Listed as open in the README.
+     - Not tested: the bench issues single transfers in zero-delay RTL.
+   * - R48
+     - The comparison of ECO 2's edits with the patched synthesis judged
+       register and gate inputs but not clocks: the bit-18 flop on the core
+       clock passed it.
+     - medium
+     - The comparison also requires each flop behind the same clock gate or
+       port as in the patched synthesis.
+     - Bad inputs ``check-eco-edits-bad`` (bit 18 left out of the clear) and
+       ``check-eco-edits-clock-bad`` (the flop on the core clock); sign-off
+       equiv.
+   * - R49
+     - ECO 2 puts 10 to 13 fF of unbuffered wire on three register-port
+       inputs (``ahb_haddr[5]`` from 0.75 to 13.37 fF, slew 15 to 62 ps).
+     - low
+     - Recorded in the ECO's run record; their paths meet timing.
+     - Sign-off slack and electrical of ECO 2.
+   * - R50
+     - One more net than the edits touch was rerouted (``ahb_hwdata[5]``,
+       moved by the router).
+     - low
+     - Recorded; the goal on nets rerouted allows four per touched net.
+     - Sign-off frozen (nets rerouted) and goals.
+   * - R51
+     - The spare flop that ECO 2 uses is off the scan chains, so its logic
+       is not covered by the scan test.
+     - low
+     - Section 13.4 states it; its hold in shift mode is met.
+     - Own check scan on ECO 2 (all chains shift, the flop listed).
+   * - R52
+     - The spare check does not judge the inputs of the spares that a
+       change uses.
+     - low
+     - None; the ECO's comparison and sign-off equiv judge their function.
+     - Sign-off equiv of ECO 2.

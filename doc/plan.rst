@@ -559,57 +559,60 @@ Instances are named ``spare_<region>_g<n>_<role>_<k>``, such as
 ``spare_core_g0_ao21_0``, and the tie net of the group
 ``spare_<region>_g<n>_low``.
 
+A group serves a change of a few gates and one or two flops. The six
+groups of the top's control region hold 12 flops, 36 two-input gates and 18
+AO21, AOI21 and OAI21 cells, so a change of the register block or port up
+to about that size fits in metal. A change in each of a tile's 128 entries
+needs 128 cells of a kind per tile, far beyond the tile's 18 groups: such a
+change is a new base, not a metal-only change. ECO 2 took eight spares, two
+of them from a second group (section 13.3).
+
 13.2 Spread
 -----------
 
-The groups are placed by region after global placement and after the scan
-chains are stitched. A region is a placement group of the level (the top's
-``lane_0`` to ``lane_7`` and ``control``) or the cells outside every group
-(``core`` in the tile, ``top`` at the top). Over the centres of a region's
-logic cells a grid of equal cells no larger than 20 um is laid, and every grid
-cell that holds at least 20 of them gets a group at their centroid, inside the
-region's placement group. Legalization then spreads a group's cells up to
-5.5 um from its centre. The pitch keeps the tile's legs within its slack
-(section 13.3), and a grid cell with fewer than 20 logic cells, about as many
-as a group holds, gets none.
+The groups are placed by region after the scan chains are stitched. In the
+tile they follow global placement. At the top they follow the port buffers,
+the channel repeaters and the placement stage's repair, so that the cells at
+the pins, in the channels and beside the memories get groups too. A region is
+a placement group of the level (the top's ``lane_0`` to ``lane_7`` and
+``control``) or the cells outside every group (``core`` in the tile, ``top``
+at the top), and a group stays in the region that it was made for. Over the
+centres of a region's logic cells a grid of equal cells no larger than 20 um
+is laid, and every grid cell that holds at least 20 of them gets a group at
+their centroid. A grid cell with fewer than 20 logic cells, about as many as
+a group holds, gets none.
 
-The groups of build r14 at its place stage are listed below.
+The groups of build r14-5 (the stage as committed for release 1.4) are
+listed below.
 
 =====  ====================  ======  =====  ==========
 Level  Region                Groups  Cells  Area (um2)
 =====  ====================  ======  =====  ==========
 tile   core                  18      324    39.6
-top    lane_0 to lane_7      31      558    68.2
+top    lane_0 to lane_7      47      846    103.5
 top    control               6       108    13.2
-top    top                   1       18     2.2
-top    all                   38      684    83.7
+top    top                   55      990    121.1
+top    all                   108     1,944  237.8
 =====  ====================  ======  =====  ==========
 
-The lanes hold 3 to 5 groups each, and each crowded grid cell of the tile
-holds 898 to 1,154 logic cells. The control region's six groups (12 flops, 36
-two-input gates and 18 AO21, AOI21 and OAI21 cells) cover the register block
-and the register port, and ECO 2 several times over. The block holds 3,276
-spare cells (eight tiles and the top) and 400.7 um2.
+The lanes hold 4 to 8 groups each. The top's own region holds its groups at
+the die's west and east edges and along the north edge (port buffers), in the
+three channels (repeaters) and in the spine beside the memories (repair
+buffers). The block holds 4,536 spare cells (eight tiles and the top) and
+554.8 um2.
 
 13.3 Reach
 ----------
 
 A change that takes a spare adds a wire from the driver to the spare and one
 from the spare back to the load. Each leg is at most the distance along the
-routing axes from a logic cell to the farthest cell of its nearest group. A
-group at the centroid of its grid cell lies within the grid cell's diagonal
-of every cell in it, at most 28.3 um at a 20 um pitch. On the final layouts
-of build r14 the legs reach the lengths below, taken over the crowded grid
-cells of each region.
-
-=====  ========  ===================  ===============
-Level  Region    Grid cell diagonal   Leg
-=====  ========  ===================  ===============
-tile   core      24.3 um              21.7 um
-top    control   21.8 um              21.3 um
-top    lanes     18.7 to 24.4 um      26.4 to 35.0 um
-top    top       27.6 um              359.5 um
-=====  ========  ===================  ===============
+routing axes from a logic cell to the farthest cell of its nearest group,
+which the spare check bounds by the farthest corner of the group's box. The
+limit is 36 um: two legs of 36 um cost up to 94 ps at SS, 7.5 % of the
+1.25 ns clock period (a quarter of it at hclk), which keeps every spare within
+reach of the clock period. On the final layouts of build r14-5 the longest
+legs are 21.9 um in the tile, 20.3 um in the top's control region, 19.5 to
+25.4 um in the lanes and 26.8 um in the top's own region.
 
 The cost of the two legs is taken from the kit's signal wire values
 (32.3 ohm and 0.173 fF per um) and the slow and fast Liberty tables of the
@@ -628,53 +631,52 @@ Leg        SS, both legs   FF, both legs
 40.0 um    104.6 ps        50.5 ps
 =========  ==============  ==============
 
-Release 1.3 was signed off with setup slack of +59.1 ps in the tile and
-+40.7 ps at the top at SS (run release-1.3). In the tile, a spare costs at
-most 56.6 ps, so a change can take one on any path. At the top, a spare
-within 15.3 um fits the worst slack, but the control region's legs cost up to
-55.6 ps and the lanes' up to 91.2 ps. A change on a top path with less slack
-than its legs cost must be timed with those wires before the spare is taken.
-The cells outside the top's placement groups are mostly port buffers,
-repeaters and repair buffers, which are added after the groups, with 322
-synthesized cells. They hold one group in the spine, so this region misses the
-reach rule of section 13.6. So do a few crowded grid cells of lanes 1, 2, 5
-and 6, whose farthest cells lie up to 5 um beyond the grid cell's diagonal.
+The spares cost the top setup slack: build r14-5's top read +18.4 ps at SS
+at sign-off's slack check, against release 1.3's +40.7 ps, on paths from the
+control region to lane 7's memory and input stage. A change on a path with
+less slack than its legs cost must therefore be timed with those wires
+before the spare is taken, and release 1.4's record gives both levels' slack.
 
-A spare on a data path only lengthens it, which cannot cost hold slack
-(+5.0 ps in the tile and +5.5 ps at the top at FF). A spare flop that a
-change uses takes its clock from a nearby leaf net of the right clock, such as
-the leaf of the clock gate of the register that it joins. The ECO's frozen
-clock-tree table names that connection as an exception. The detour from a
-BUFx4 leaf makes the flop's clock 4.1 ps late at FF over 18 um and 9.3 ps over
-35 um (7.2 and 15.1 ps at SS), which tightens hold on the paths into the flop
-by that amount. Those paths must be timed for hold, and a BUFx2 of the group
-is added where one falls short.
+A spare can cost hold too. A change that takes a port's own net bypasses the
+port buffer: ECO 2's two address inputs reach the address error with 33.7 ps
+of hold at FF where the port buffers gave 77.7 ps. A spare flop joined to a
+clock leaf delays the leaf's other sinks (0.6 ps at FF for wdata_q). Every
+change is therefore timed for hold at every corner, and a BUFx2 of a group
+(17.6 ps at FF) or two in series mend a short path, as ECO 2's port bit does.
 
-13.4 Flops and clocks
----------------------
+13.4 Flops, clocks and dead logic
+---------------------------------
 
 Spare flops are plain DFFHQNx1 cells, not scan flops, and none lies on a scan
 chain. A flop whose clock is held low cannot shift, so it would break any
 chain through it. A flop that a change uses is not added to a chain either,
 because that would change the chains' lengths and the scan tables handed off
 with the block, which a metal-only change must keep. Its logic is therefore
-not covered by the scan test. The groups are placed after the chains are
-stitched, so the stitching never sees them.
+not covered by the scan test: in ECO 2 that is one flop, whose data comes
+straight from a port, and its hold in shift mode is met. The groups are
+placed after the chains are stitched, so the stitching never sees them.
 
 Every input of a spare is tied low, the clock pins of the ICG and of the
 flops included, so no spare is a sink of the clock tree and no spare switches.
-A change that uses the spare ICG connects its test enable to ``scan_en``, as
-every other clock gate has it. A group leaks about 2.3 nW at TT, and the
-block's 3,276 spare cells 0.42 uW in each workload of the power check on build
-r14's final netlists.
+A change that uses a spare flop connects its clock pin to the leaf net of the
+clock gate or clock that the register it joins has, which the change's
+frozen clock-tree table names as an exception. A change that uses the spare
+ICG connects its test enable to ``scan_en``, as every other clock gate has
+it. A group leaks about 2.3 nW at TT, and the power check gives the spares'
+power apart in each workload.
+
+Logic that a change leaves dead stays placed, since a metal-only change
+removes no cell. Its inputs stay on their nets, held by their drivers, and
+its output is left open, so it draws the leakage and the switching of its
+inputs' nets that it drew before.
 
 13.5 Area and utilization
 -------------------------
 
 The tile's starting utilization is still judged on the synthesized netlist,
 2,799.9 um2 on 5,374.8 um2 of core rows, 52.09 % (section 7.1). The tile's 18
-groups add 39.6 um2 (build r14), 0.74 points, so the placed tile starts at
-52.83 % with them. The top's 38 groups add 83.7 um2.
+groups add 39.6 um2, 0.74 points, so the placed tile starts at 52.83 % with
+them. The top's 108 groups add 237.8 um2, 4.5 % of its standard-cell area.
 
 13.6 Checks
 -----------
@@ -683,12 +685,12 @@ An own check reads each level's placed or final DEF and the kit's cell LEF
 files. It fails unless every group holds exactly the mix of section 13.1,
 every spare input is on its group's tie net and that net holds nothing else
 but the group's tie cell, no spare output drives a net, no spare drives a
-scan input through buffers, and every logic cell of a grid cell that holds 20
-logic cells or more lies within the grid cell's diagonal of a group of its
-region. A change lists the spares that it uses, whose connections are then
-allowed, but none of them may drive a scan chain. On build r14 the check
-passes on the tile at the place and final stages and fails on the top in the
-regions named in section 13.3. The other own checks count spares as listed
+scan input through buffers, every spare stands in the placement group of its
+region, and from every logic cell of a grid cell that holds 20 logic cells
+or more the leg to a group of its region is within 36 um. A change lists the
+spares that it uses, whose connections are then allowed, but none of them
+may drive a scan chain; the check does not judge their inputs, which the
+change's equivalence proof does. The other own checks count spares as listed
 below.
 
 ===================  ==========================================================
@@ -703,8 +705,6 @@ four-state reset     spare flops with open outputs are left out, since they
                      reach no output; a connected one is checked as any other
 power                the spares' power is given apart in each workload
 threshold voltage    spares are counted apart from the SLVT share; all are RVT
+floorplan            spare flops and gates are left out of the scan-swap and
+                     test-enable rules
 ===================  ==========================================================
-
-On build r14's final netlists the gating check counted 36 spare flops apart
-in the tile and 76 at the top, whose share of gated flops reads 92.55 %
-with them apart and 91.17 % with them counted as ungated.

@@ -118,18 +118,32 @@ eco-layout: $(ECO_BUILD)/layout/final.def $(ECO_BUILD)/layout/final.gds $(ECO_BU
 # With bit 18 left out of the clear's gate, any write of TILE_STATUS clears
 # the flag, which the comparison with the patched synthesis must refuse
 ECO_BAD := $(BUILD)/checks/bad
-.PHONY: check-eco-edits-bad
-check-eco-edits-bad: $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)
+eco_edits_bad = python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) \
+  --new $(ECO_BUILD)/synth/netlist.v --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort \
+  --liberty $(KIT_LIBS_TYP) --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_BAD)/$(1).toml \
+  --tcl $(ECO_BAD)/$(1).tcl --nets $(ECO_BAD)/$(1)_nets.txt --used $(ECO_BAD)/$(1)_used.txt
+
+.PHONY: check-eco-edits-bad check-eco-edits-clock-bad
+check-eco-edits-bad: check-eco-edits-clock-bad $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)
 	@mkdir -p $(ECO_BAD)
 	sed 's/B = "bit18" }/B = "accept \& write" }/' $(ECO_PATCHES)/patch.toml > $(ECO_BAD)/patch_any_write.toml
 	@if cmp -s $(ECO_PATCHES)/patch.toml $(ECO_BAD)/patch_any_write.toml; then \
 	  echo "check-eco-edits-bad: bit 18 was not taken out"; exit 2; fi
-	set +e; python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< \
-	  --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort --liberty $(KIT_LIBS_TYP) \
-	  --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_BAD)/patch_any_write.toml \
-	  --tcl $(ECO_BAD)/eco_edits.tcl --nets $(ECO_BAD)/eco_nets.txt --used $(ECO_BAD)/eco_used.txt \
-	  > $(ECO_BAD)/eco_edits.log 2>&1; status=$$?; set -e; \
-	grep -E '^(FIGURE eco_inputs|FAIL|PASS)' $(ECO_BAD)/eco_edits.log | head -n 12; \
-	if [ $$status -eq 1 ] && grep -q 'slot_stall.*another function' $(ECO_BAD)/eco_edits.log; then \
+	set +e; $(call eco_edits_bad,patch_any_write) > $(ECO_BAD)/patch_any_write.log 2>&1; status=$$?; set -e; \
+	grep -E '^(FIGURE eco_inputs|FAIL|PASS)' $(ECO_BAD)/patch_any_write.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q 'slot_stall.*another function' $(ECO_BAD)/patch_any_write.log; then \
 	  echo "check-eco-edits-bad: exit 1 on the slot-stall flags, as expected"; \
 	else echo "check-eco-edits-bad: expected exit 1 on the slot-stall flags, got $$status"; exit 1; fi
+
+# The flop of bit 18 on the core's register clock instead of wdata_q's gate
+check-eco-edits-clock-bad: $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)
+	@mkdir -p $(ECO_BAD)
+	sed "s/CLK = \"clock('u_ahb.wdata_q\[0\]')\"/CLK = \"clock('u_regs.ack')\"/" $(ECO_PATCHES)/patch.toml \
+	  > $(ECO_BAD)/patch_core_clock.toml
+	@if cmp -s $(ECO_PATCHES)/patch.toml $(ECO_BAD)/patch_core_clock.toml; then \
+	  echo "check-eco-edits-clock-bad: the clock was not changed"; exit 2; fi
+	set +e; $(call eco_edits_bad,patch_core_clock) > $(ECO_BAD)/patch_core_clock.log 2>&1; status=$$?; set -e; \
+	grep -E '^(FIGURE eco_(inputs|clocks)|FAIL|PASS)' $(ECO_BAD)/patch_core_clock.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q 'wdata_bit18_q/CLK' $(ECO_BAD)/patch_core_clock.log; then \
+	  echo "check-eco-edits-clock-bad: exit 1 on the flop's clock, as expected"; \
+	else echo "check-eco-edits-clock-bad: expected exit 1 on the flop's clock, got $$status"; exit 1; fi

@@ -190,7 +190,7 @@ proc write_figures {file_name figures} {
 # ----------------------------------------------------------------------------
 # Cells outside every group (gates without a unit name, buffers of the placer
 # and of repair) join the region in which they stand, so that legalization
-# keeps them there
+# keeps them there. Spare groups stay in the region that they were made for.
 proc adopt_region_cells {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -204,7 +204,7 @@ proc adopt_region_cells {} {
     return
   }
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
       continue
     }
     set location [$inst getLocation]

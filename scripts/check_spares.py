@@ -232,7 +232,8 @@ def main():
     parser.add_argument("--tie-cell", required=True)
     parser.add_argument("--open-region", required=True, help="region of the cells outside every group")
     parser.add_argument("--pitch", type=float, required=True, help="largest grid cell edge in um")
-    parser.add_argument("--reach", type=float, required=True, help="farthest a logic cell may lie from a group, um")
+    parser.add_argument("--reach", type=float, required=True,
+                        help="longest leg along the routing axes from a logic cell to a group's farthest cell, um")
     parser.add_argument("--min-cells", type=int, required=True, help="logic cells of a grid cell that needs a group")
     parser.add_argument("--used", nargs="*", default=[], help="spares that a change has connected")
     parser.add_argument("--report", help="the placement stage's group list (spares.csv)")
@@ -377,17 +378,20 @@ def main():
             if any(reaches_chain(design.net_of.get((name, pin))) for pin in masters[master_name].outputs):
                 failures["chains"].append(f"{name} drives a scan chain")
 
-    # Reach: every logic cell of a grid cell that needs a group lies within
-    # the reach of a group of its region
-    centres = defaultdict(list)
+    # Reach: from every logic cell of a grid cell that needs a group, the leg
+    # to the farthest cell of the nearest group of its region is within reach
+    # A leg runs along the routing axes to the group's farthest cell, since a
+    # change may need any of them; the corner of the group's box bounds it
+    group_boxes = defaultdict(list)
     for (region, index), found in groups.items():
         points = [centre(design, masters, name) for name, _ in found.values()]
-        centres[region].append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+        group_boxes[region].append((min(x for x, _ in points), max(x for x, _ in points),
+                                min(y for _, y in points), max(y for _, y in points)))
 
     rows = []
     for region in sorted(regions):
         points = logic.get(region, [])
-        group_centres = centres.get(region, [])
+        group_cells = group_boxes.get(region, [])
         row = {"region": region, "logic": len(points),
                "groups": sum(1 for key in groups if key[0] == region),
                "cells": sum(len(found) for key, found in groups.items() if key[0] == region)}
@@ -404,7 +408,8 @@ def main():
         far = []
         for key, inside in by_key.items():
             for x, y in inside:
-                distance = min((math.hypot(x - gx, y - gy) for gx, gy in group_centres), default=math.inf)
+                distance = min((max(x - left, right - x) + max(y - bottom, top - y)
+                                for left, right, bottom, top in group_cells), default=math.inf)
                 farthest = max(farthest, distance)
                 if key in needing:
                     reach = max(reach, distance)

@@ -319,8 +319,40 @@ class Edit:
 
         return module, connectivity, Signatures(connectivity, self.cells, new_key)
 
+    def clock_siblings(self, module, connectivity, name_of):
+        """Each flop's fellow flops behind the same clock gate or clock port."""
+        roots = {}
+        starts = [(f"port {bit}", connectivity.find(bit)) for bit in module.port_bits("input")]
+        for instance in module.instances:
+            cell = self.cells.get(instance.master)
+            if cell is not None and cell.kind == "clock_gate":
+                for pin in cell.outputs():
+                    if pin in instance.pins:
+                        starts.append((f"gate {plain(instance.name)}", connectivity.net(instance, pin)))
+        for root, net in starts:
+            pending = [net]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for instance, pin in connectivity.loads.get(current, []):
+                    cell = self.cells.get(instance.master)
+                    if cell is None:
+                        continue
+                    if cell.kind in ("buffer", "inverter"):
+                        pending.extend(connectivity.net(instance, output) for output in cell.outputs()
+                                       if output in instance.pins)
+                    elif cell.kind == "flop" and pin == "CLK":
+                        roots[name_of(instance)] = root
+        siblings = {}
+        for flop, root in roots.items():
+            siblings.setdefault(root, set()).add(flop)
+        return {flop: frozenset(siblings[root]) for flop, root in roots.items()}
+
     def compare(self, base_path):
-        """Register inputs of the edited layout against both syntheses.
+        """Register inputs and clocks of the edited layout against both syntheses.
 
         An input must have the patched synthesis's function, unless the edits
         left it as it was and the two syntheses alone differ there: they may
@@ -370,14 +402,42 @@ class Edit:
                     synthesis_only.append(f"{name}/{pin}")
                 else:
                     differ.append(f"{name}/{pin}")
+        # Clocks: each flop behind the same gate or port as in the patched
+        # synthesis, unless the edits left it so and the syntheses alone differ
+        def layout_name(instance):
+            return self.rtl_names.get(plain(instance.name), base_name(instance.name))
+
+        def synthesis_name(instance):
+            return base_name(instance.name)
+
+        edited_clocks = self.clock_siblings(self.module, self.connectivity, layout_name)
+        new_clocks = self.clock_siblings(new_module, new_connectivity, synthesis_name)
+        base_clocks = self.clock_siblings(base_module, base_connectivity, synthesis_name)
+        clocks_compared = 0
+        clock_differ = []
+        for flop, siblings in sorted(new_clocks.items()):
+            if flop not in layout_registers:
+                continue
+            clocks_compared += 1
+            edited = edited_clocks.get(flop)
+            if edited == siblings:
+                continue
+            if edited is not None and base_clocks.get(flop) == edited:
+                synthesis_only.append(f"{flop}/CLK")
+            else:
+                clock_differ.append((-len((edited or frozenset()) ^ siblings), f"{flop}/CLK"))
+        # The flop that moved to another clock differs from its old fellows
+        # most, so it is listed first
+        differ.extend(item for _, item in sorted(clock_differ))
         figure("eco_inputs_compared", compared)
         figure("eco_inputs_synthesis_only", len(synthesis_only))
         for item in synthesis_only:
             print(f"note: {item} is as the base built it; the syntheses differ there, and the proof decides")
+        figure("eco_clocks_compared", clocks_compared)
         figure("eco_inputs_differing", len(differ))
         figure("eco_registers_missing", len(missing))
         for item in differ[:40]:
-            print(f"FAIL: {item} has another function than in the patched RTL's synthesis")
+            print(f"FAIL: {item} has another function or clock than in the patched RTL's synthesis")
         for item in missing[:40]:
             print(f"FAIL: register {item} of the patched RTL's synthesis is not in the edited layout")
         return not differ and not missing

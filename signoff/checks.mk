@@ -412,6 +412,10 @@ SPARES_FAULTS      := input-on-logic output-driving wrong-cell on-chain group-re
 SPARES_BAD         := $(addprefix check-spares-bad-,$(SPARES_FAULTS))
 SPARES_EXIT         = $(if $(filter truncated,$(1)),2,1)
 SPARES_ARGS_on-chain       := --used spare_core_g0_ff_0
+# The excerpt spans two grid cells of 11 um, so its reach is judged at 16 um:
+# the whole excerpt reaches 15.2 um, and without one group 24.9 um
+SPARES_CASE_REACH          := --reach 16
+SPARES_ARGS_group-removed  := $(SPARES_CASE_REACH)
 SPARES_LINE_input-on-logic := ^FAIL: spare_core_g0_nand_0 B is on
 SPARES_LINE_output-driving := ^FAIL: spare_core_g0_buf_0 Y drives
 SPARES_LINE_wrong-cell     := ^FAIL: spare_core_g0_buf_1 is BUFx2
@@ -423,7 +427,8 @@ SPARES_LINE_truncated      := ^CHECK ERROR: .*COMPONENTS says
 check-spares-bad: check-spares-excerpt check-spares-gating $(SPARES_BAD)
 
 check-spares-excerpt:
-	$(call expect_exit,spares_excerpt,0,$(call spares_check,tsort_tile,$(SPARES_CASE)/tile_excerpt.def))
+	$(call expect_exit,spares_excerpt,0,$(call spares_check,tsort_tile,$(SPARES_CASE)/tile_excerpt.def) \
+	  $(SPARES_CASE_REACH))
 
 $(SPARES_BAD): check-spares-bad-%:
 	@mkdir -p $(BAD)
