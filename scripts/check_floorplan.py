@@ -610,7 +610,7 @@ def trace_chains(design, macros, tile_chains):
         """Scan inputs and tile chains that the net reaches through buffer cells."""
         found = []
         frontier = [net]
-        for _ in range(16):
+        for _ in range(64):
             following = []
             for current in frontier:
                 for inst, pin in loads.get(current, []):
