@@ -180,6 +180,9 @@ proc place_spares {open_name pitch_um min_cells cell_list} {
     lappend figures spare_groups_$region $index
   }
 
+  # Supplies of the new cells, by the level's connection rules
+  global_connect
+
   # Group list for the plan, the checks and the ECO
   set channel [open [file join $::env(REPORT_DIR) spares.csv] w]
   puts $channel "group,region,x_um,y_um,region_cells_in_grid_cell,clock,cells"
