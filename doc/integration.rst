@@ -15,10 +15,14 @@ needs to place, supply, time and test it.
 ========
 
 ``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. Release 1.3's views (run release-1.3) keep the ports
-and pin order of releases 1.0 to 1.2 at both levels, with the smaller
-outlines of section 2; the top carries ECO 1's ``SLOT_STALL`` in its RTL.
-They are listed below.
+into ``build/views/``. Release 1.4's views (run release-1.4) are those of the
+base tile and of ECO 2's top, a metal-only change of the base top built from
+its spare cells. They keep the ports, pin order and outlines of release 1.3
+at both levels; the top's register port now reads ``ahb_hwdata[18]`` in a
+``TILE_STATUS`` write (section 5.1). Both levels carry spare cells for later
+metal-only changes (Jolieta-TSORT Specification, section 13), named
+``spare_*`` in the netlists, with every input tied low and no output
+connected but those that ECO 2 uses. They are listed below.
 
 ===========  =============================================  ====================
 View         File                                           Level
@@ -198,10 +202,12 @@ The block expects the following at enqueue.
   during a refill, re-bin or the drain before one, during MBIST, and while a
   slot of the group holds 27 entries or more (section 5).
 - From release 1.1, ``TILE_STATUS n`` bit 18 (``SLOT_STALL``) tells the
-  driver whether group ``n`` has been stalled by a full slot since its
-  status was last read. It is sticky and cleared by the read, and a stall by
-  a refill, a disabled tile or MBIST alone does not set it (section 7.2).
-  Release 1.0 reads the bit as 0.
+  driver whether group ``n`` has been stalled by a full slot since it was
+  last cleared. It is sticky, and a stall by a refill, a disabled tile or
+  MBIST alone does not set it (section 7.2). From release 1.4 (ECO 2) the
+  driver clears it by writing ``TILE_STATUS n`` with bit 18 set, and a read
+  leaves it; the write gets OKAY and no other bit changes. Releases 1.1 to
+  1.3 clear it on a read, and release 1.0 reads the bit as 0.
 - Order is exact while every tag enqueued to a group since it was last empty
   lies in one window of ``2^19 - W`` tags, ``W`` being the bin width. Beyond
   it the order is free, but no entry is lost or duplicated (section 2.3).
