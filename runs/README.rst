@@ -364,3 +364,15 @@ clocks. A dash means that the run did not reach that figure.
        (6,307); standard cells 72.347 mW full load (72.637), 20.582 mW
        partial (21.027), 3.416 mW idle (3.859); flat +40.5 / +5.5 ps;
        stock-class markers 9,863 and 71,869; release bars PASS at both; 65 minutes
+   * - spares-trial-1
+     - layout, both levels (flow), top slack at sign-off
+     - +18.4 (r14-5, sign-off) / +41.0 (r14-4, sign-off)
+     - 0
+     - +4.2 (r14-5, sign-off, FF)
+     - 0
+     - 0
+     - where the top's spare groups are made: before the port buffers (38
+       groups, reach fails), after repair (108 groups); kept out of the
+       lanes' placement groups (r14-5), the spare check passes and the top
+       loses 22.6 ps of setup against r14-4
+
