@@ -55,8 +55,8 @@ power-        top's M9 feed points against the     the check's PASS or FAIL line
 sources       bump list of its power stage
 spares        every spare group's mix, ties, open  the rules' PASS or FAIL lines         every rule
               outputs and chains
-              farthest logic cell of a crowded     ``LEVEL_spares_REGION_reach_um``      <= 36 um
-              grid cell from a group
+              leg from logic of a crowded grid     ``LEVEL_spare_reach_um_REGION``       <= 36 um
+              cell to a group's farthest cell
 eco-edits     ECO 2's register and clock-gate      ``eco_inputs_differing``              0
               inputs against the patched RTL's
               synthesis
