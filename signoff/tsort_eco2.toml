@@ -19,13 +19,13 @@ gds   = "build/tsort_eco2/layout/final.gds"
 start  = "build/tsort/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_control_g2_ff_0"]
+except = ["spare_control_g2_ff_1"]
 reason = "the spare flop that holds bit 18 of a write joins the clock tree at the leaf of wdata_q's clock gate"
 
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# No cell is added, removed, moved or resized. The patch touches 19 nets;
+# No cell is added, removed, moved or resized. The patch touches 23 nets;
 # the router may move up to three neighbours for each.
 [[goal]]
 figure = "cells_added"
@@ -45,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 76
+max    = 92
 
 # ----------------------------------------------------------------------------
 # Power
@@ -60,7 +60,7 @@ max    = 105.0
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_control_g2_ff_0"]
+from   = ["spare_control_g2_ff_1"]
 reason = "bit 18 of the request word (the spare flop that holds it), held with wdata_q from before the request rises until the acknowledge is seen"
 
 # ----------------------------------------------------------------------------

@@ -74,16 +74,31 @@ pins = { A = "accept & write", B = "bit18" }
 # The address error takes a write as an error only outside the writable
 # words and the TILE_STATUS words (haddr[7:5] = 010). haddr[5] and [7] are
 # taken from their ports, whose wires reach only the port buffers, since
-# their buffered wires run on M6 and M7.
+# their buffered wires run on M6 and M7; a spare buffer of each stands
+# between the port and the logic, as every port has one.
 [[redrive]]
 function = "~writable"
 by       = "not_writable"
 
 [[cell]]
+name   = "a5_buffer"
+role   = "buf"
+master = "BUFx2_ASAP7_75t_R"
+near   = "not_writable"
+pins   = { A = "port('ahb_haddr[5]')" }
+
+[[cell]]
+name   = "a7_buffer"
+role   = "buf"
+master = "BUFx2_ASAP7_75t_R"
+near   = "not_writable"
+pins   = { A = "port('ahb_haddr[7]')" }
+
+[[cell]]
 name = "a5_a7_low"
 role = "nor"
 near = "not_writable"
-pins = { A = "port('ahb_haddr[5]')", B = "port('ahb_haddr[7]')" }
+pins = { A = "cell('a5_buffer')", B = "cell('a7_buffer')" }
 
 [[cell]]
 name = "a6_or_a7"
