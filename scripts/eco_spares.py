@@ -183,10 +183,10 @@ class Edit:
         del instance.pins[pin]
         self.edits.append(("disconnect", plain(instance.name), pin, None))
 
-    def take_spare(self, role, master, target, name):
+    def take_spare(self, role, master, region, target, name):
         free = [spare for spare in self.spares
                 if spare.role == role and plain(spare.instance.name) not in self.used
-                and master in (None, spare.instance.master)]
+                and master in (None, spare.instance.master) and region in (None, spare.region)]
         if not free:
             raise CheckError(f"patch: no free spare of role {role} for {name}")
 
@@ -245,7 +245,7 @@ class Edit:
         for entry in self.patch.get("cell", []):
             name = entry["name"]
             target = self.target_of(entry["near"], places)
-            spare = self.take_spare(entry["role"], entry.get("master"), target, name)
+            spare = self.take_spare(entry["role"], entry.get("master"), self.patch.get("region"), target, name)
             instance = spare.instance
             cell = self.cells[instance.master]
             record = {"spare": spare, "name": name, "output_net": None}

@@ -8,6 +8,12 @@
 # a register. A cell is the nearest free spare
 # of its role to what it is placed near.
 
+# Every spare comes from the control region's groups, in the register
+# block's and port's own rows. Spares of the spine beside the memories, which
+# its crowded rows took the first cells to, made the router move neighbours
+# onto M6 and M7 (run release-1.4, first ECO build).
+region = "control"
+
 [functions]
 accept     = "q('u_regs.armed') & q('u_regs.u_req_sync.stage2') & ~q('u_regs.ack')"
 write      = "q('u_ahb.write_q')"
