@@ -238,9 +238,20 @@ class Edit:
                     if pin in instance.pins and self.signatures.of(self.connectivity.net(instance, pin)) == old_value]
             if len(pins) != 1:
                 raise CheckError(f"patch: {instance.name} has {len(pins)} inputs of {entry['input']!r}")
-            rewires[entry["by"]] = (instance, pins[0])
+            # A pin fed by a chain of buffers that serve it alone is rewired
+            # at the chain's head, so that the chain and its wires stay
+            pin = pins[0]
+            while True:
+                net = self.connectivity.net(instance, pin)
+                loads = self.connectivity.loads.get(net, [])
+                driver, _ = self.driver(net)
+                cell = self.cells.get(driver.master) if driver is not None else None
+                if len(loads) != 1 or cell is None or cell.kind != "buffer" or len(cell.inputs()) != 1:
+                    break
+                instance, pin = driver, cell.inputs()[0]
+            rewires[entry["by"]] = (instance, pin)
             places[entry["by"]] = self.positions.get(plain(instance.name))
-            print(f"rewire {plain(instance.name)}/{pins[0]} ({entry['input']} into {entry['function']}) to {entry['by']}")
+            print(f"rewire {plain(instance.name)}/{pin} ({entry['input']} into {entry['function']}) to {entry['by']}")
 
         for entry in self.patch.get("cell", []):
             name = entry["name"]
