@@ -25,7 +25,7 @@ reason = "the spare flop that holds bit 18 of a write joins the clock tree at th
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# No cell is added, removed, moved or resized. The patch touches 23 nets;
+# No cell is added, removed, moved or resized. The patch touches 22 nets;
 # the router may move up to three neighbours for each.
 [[goal]]
 figure = "cells_added"
@@ -45,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 92
+max    = 88
 
 # ----------------------------------------------------------------------------
 # Power
