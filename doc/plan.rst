@@ -564,8 +564,8 @@ groups of the top's control region hold 12 flops, 36 two-input gates and 18
 AO21, AOI21 and OAI21 cells, so a change of the register block or port up
 to about that size fits in metal. A change in each of a tile's 128 entries
 needs 128 cells of a kind per tile, far beyond the tile's 18 groups: such a
-change is a new base, not a metal-only change. ECO 2 took eight spares, two
-of them from a second group (section 13.3).
+change is a new base, not a metal-only change. ECO 2 took ten spares from
+four of the control region's groups (run release-1.4).
 
 13.2 Spread
 -----------
@@ -631,18 +631,23 @@ Leg        SS, both legs   FF, both legs
 40.0 um    104.6 ps        50.5 ps
 =========  ==============  ==============
 
-The spares cost the top setup slack: build r14-5's top read +18.4 ps at SS
-at sign-off's slack check, against release 1.3's +40.7 ps, on paths from the
-control region to lane 7's memory and input stage. A change on a path with
-less slack than its legs cost must therefore be timed with those wires
-before the spare is taken, and release 1.4's record gives both levels' slack.
+The top's setup slack with spares has spread widely between builds of the
+same settings: sign-off read +41.0 ps (build r14-4), +18.4 ps (build r14-5,
+paths from the control region to lane 7's memory and input stage) and
++57.7 ps (run release-1.4), against release 1.3's +40.7 ps (run
+spares-trial-1). The spares' own share of it was not isolated. A change on
+a path with less slack than its legs cost must be timed with those wires
+before the spare is taken.
 
 A spare can cost hold too. A change that takes a port's own net bypasses the
-port buffer: ECO 2's two address inputs reach the address error with 33.7 ps
-of hold at FF where the port buffers gave 77.7 ps. A spare flop joined to a
-clock leaf delays the leaf's other sinks (0.6 ps at FF for wdata_q). Every
-change is therefore timed for hold at every corner, and a BUFx2 of a group
-(17.6 ps at FF) or two in series mend a short path, as ECO 2's port bit does.
+port buffer, which a spare buffer must then stand in for (sign-off's
+electrical check requires a buffer between a port and logic): in a first
+build of ECO 2 without them its two address inputs reached the address
+error with 33.7 ps of hold at FF where the port buffers gave 77.7 ps. A
+spare flop joined to a clock leaf delays the leaf's other sinks (0.6 ps at
+FF for wdata_q). Every change is therefore timed for hold at every corner,
+and a BUFx2 of a group (17.6 ps at FF) or two in series mend a short path,
+as ECO 2's port bit does.
 
 13.4 Flops, clocks and dead logic
 ---------------------------------

@@ -72,9 +72,11 @@ the spares near the lanes' edges counted as lane cells and kept their places,
 in r14-5 they stay outside and the legalizer moves them and their neighbours
 out of the lanes' fences. One build of each was made, so the share of the
 22.6 ps that the change of the groups explains, and the share that is the
-flow's spread between builds, was not measured. Release 1.4 takes r14-5,
-whose spare check passes, and its record gives the sign-off slack of both
-levels.
+flow's spread between builds, was not measured. Release 1.4 takes r14-5's
+stage, whose spare check passes. Its release build, whose flow differs from
+r14-5 only in the stage's connection of the spares' supplies, read +57.7 ps
+at sign-off (run release-1.4): the top's setup spreads by at least 39 ps
+between builds of these settings.
 
 4. Not run
 ==========
