@@ -582,8 +582,7 @@ is laid, and every grid cell that holds at least 20 of them gets a group at
 their centroid. A grid cell with fewer than 20 logic cells, about as many as
 a group holds, gets none.
 
-The groups of build r14-5 (the stage as committed for release 1.4) are
-listed below.
+The groups of run release-1.4 are listed below.
 
 =====  ====================  ======  =====  ==========
 Level  Region                Groups  Cells  Area (um2)
@@ -591,15 +590,15 @@ Level  Region                Groups  Cells  Area (um2)
 tile   core                  18      324    39.6
 top    lane_0 to lane_7      47      846    103.5
 top    control               6       108    13.2
-top    top                   55      990    121.1
-top    all                   108     1,944  237.8
+top    top                   45      810    99.0
+top    all                   98      1,764  215.8
 =====  ====================  ======  =====  ==========
 
 The lanes hold 4 to 8 groups each. The top's own region holds its groups at
 the die's west and east edges and along the north edge (port buffers), in the
 three channels (repeaters) and in the spine beside the memories (repair
-buffers). The block holds 4,536 spare cells (eight tiles and the top) and
-554.8 um2.
+buffers). The block holds 4,356 spare cells (eight tiles and the top) and
+532.8 um2. Build r14-5, of the same stage, made 108 groups at the top.
 
 13.3 Reach
 ----------
@@ -610,9 +609,12 @@ routing axes from a logic cell to the farthest cell of its nearest group,
 which the spare check bounds by the farthest corner of the group's box. The
 limit is 36 um: two legs of 36 um cost up to 94 ps at SS, 7.5 % of the
 1.25 ns clock period (a quarter of it at hclk), which keeps every spare within
-reach of the clock period. On the final layouts of build r14-5 the longest
-legs are 21.9 um in the tile, 20.3 um in the top's control region, 19.5 to
-25.4 um in the lanes and 26.8 um in the top's own region.
+reach of the clock period. On the final layouts of run release-1.4 the
+longest legs are 21.9 um in the tile, 20.9 um in the top's control region
+and 17.5 to 25.8 um in the lanes. In the top's own region 32 repair buffers
+that the later stages put along the die's south edge under tile 4 lie 66 um
+from the nearest group, which the spare check fails (the groups are made
+before those buffers exist).
 
 The cost of the two legs is taken from the kit's signal wire values
 (32.3 ohm and 0.173 fF per um) and the slow and fast Liberty tables of the
@@ -681,7 +683,8 @@ inputs' nets that it drew before.
 The tile's starting utilization is still judged on the synthesized netlist,
 2,799.9 um2 on 5,374.8 um2 of core rows, 52.09 % (section 7.1). The tile's 18
 groups add 39.6 um2, 0.74 points, so the placed tile starts at 52.83 % with
-them. The top's 108 groups add 237.8 um2, 4.5 % of its standard-cell area.
+them. The top's 98 groups add 215.8 um2, 4.1 % of its standard-cell area
+(run release-1.4).
 
 13.6 Checks
 -----------
