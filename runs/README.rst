@@ -375,4 +375,15 @@ clocks. A dash means that the run did not reach that figure.
        groups, reach fails), after repair (108 groups); kept out of the
        lanes' placement groups (r14-5), the spare check passes and the top
        loses 22.6 ps of setup against r14-4
-
+   * - release-1.4
+     - sign-off, tile, base top and ECO 2
+     - +61.8 / +57.7 / +57.7
+     - 0
+     - +6.3 / +5.1 / +4.5 (FF)
+     - 0
+     - 0
+     - base levels of fe0a5fb and ECO 2 of 544eaee on one build: SIGNOFF
+       PASS at all three; ECO 2 in ten spares, no cell added, removed, moved
+       or resized, M6 to M9 unchanged, 23 nets rerouted; own checks pass but
+       the power goal at full load (72.760 mW, goal 72.637) and the top's
+       spare reach (32 repair buffers 66 um from a group)
