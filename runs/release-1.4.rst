@@ -35,7 +35,7 @@ not made.
 ===========
 
 The three sign-offs passed. Every own check passed but two, the power goals
-and the spare check at both tops (section 4).
+and the spare check at both tops (sections 4 and 2).
 
 .. code-block:: text
 
