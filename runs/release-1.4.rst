@@ -297,8 +297,10 @@ pass (ECO 2's top at FF: hold +4.96 ps in func and shift), the power report
 (``doc/power.rst``, ECO 2's top with the patched bench, release 1.2's
 figures beside), the pin, band, bump and scan-chain tables and both
 pictures. ``make signoff-release`` then applied the release bars: the
-tile's passed (SIGNOFF PASS, 28 checks, record 26 of 26); the base top's
-and ECO 2's were still running when this record was written.
+tile's passed (SIGNOFF PASS, 28 checks, record 26 of 26), the base top's
+(SIGNOFF PASS, 30, record 27 of 27) and ECO 2's (SIGNOFF PASS, 31 checks, record 27 of 27), in 91
+minutes. The tile's mutation bars count the top's bench alone, 29 of 30 and
+19 of 20, above 85 % and 70 %.
 
 7. Not run
 ==========
