@@ -56,3 +56,8 @@ export SPARE_CELLS    ?= $(call spare_cell,inv,INVx1) $(call spare_cell,inv,INVx
                          $(call spare_cell,icg,ICGx1) $(call spare_cell,ff,DFFHQNx1) \
                          $(call spare_cell,ff,DFFHQNx1)
 export SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_R
+# Farthest a logic cell may lie from a spare group: two legs of 36 um cost
+# up to 94 ps at SS, 7.5 % of the clock period (specification, section 13).
+# The placement stage adds a group wherever a cell lies beyond it, and the
+# spare check judges it
+export SPARE_REACH_UM ?= 36

@@ -51,14 +51,54 @@ proc spare_clock_root {net} {
   return ""
 }
 
+# Centroid of a list of {x y} points, in database units
+proc spare_centroid {points} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach point $points {
+    set x_sum [expr {$x_sum + [lindex $point 0]}]
+    set y_sum [expr {$y_sum + [lindex $point 1]}]
+  }
+  return [list [expr {round($x_sum / [llength $points])}] [expr {round($y_sum / [llength $points])}]]
+}
+
+# Leg along the routing axes from a point to the farthest end of the nearest
+# group row {left right y}; 1e18 with no group
+proc spare_leg {point boxes} {
+  lassign $point x y
+  set best 1e18
+  foreach box $boxes {
+    lassign $box left right row_y
+    set leg [expr {max($x - $left, $right - $x) + abs($y - $row_y)}]
+    if {$leg < $best} {
+      set best $leg
+    }
+  }
+  return $best
+}
+
 # Groups on a grid over each region, of equal cells no larger than the given
-# pitch, one in every grid cell that holds at least min_cells of the region's cells, at their centroid.
+# pitch: one at the centroid of every grid cell that holds at least
+# min_cells of the region's cells, and one at the centroid of every sparser
+# grid cell that holds a cell beyond reach_um of the groups so far.
 # Every input, clock pins too, is tied low and every output left open, so a
 # spare draws leakage only; a change connects the pins that it needs.
-proc place_spares {open_name pitch_um min_cells cell_list} {
+proc place_spares {open_name pitch_um min_cells reach_um cell_list} {
   set block [ord::get_db_block]
   set pitch [to_dbu $pitch_um]
   set tie_master [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
+  # Legalization moves a group's cells by a few sites: 2 um of the reach is
+  # left to it
+  set reach [to_dbu [expr {$reach_um - 2.0}]]
+  set group_width [$tie_master getWidth]
+  foreach entry $cell_list {
+    set master [[ord::get_db] findMaster [lindex [split $entry :] 1]]
+    if {$master eq "NULL"} {
+      error "spare cell $entry is not in the kit"
+    }
+    incr group_width [$master getWidth]
+  }
+  set sparse_groups {}
   set figures {}
   set rows {}
   set total_area 0.0
@@ -103,20 +143,40 @@ proc place_spares {open_name pitch_um min_cells cell_list} {
     }
     set group [$block findGroup $region]
 
-    set index 0
+    # A group at the centroid of every grid cell that holds min_cells or
+    # more; then, in order, one in every sparser grid cell that holds a cell
+    # beyond the reach of each group so far. A group's row counts as the
+    # span of its width at its centroid, as the spare check measures it.
+    set chosen {}
+    set boxes {}
     foreach key [lsort -dictionary [dict keys $cells]] {
       set points [dict get $cells $key]
-      if {[llength $points] < $min_cells} {
+      if {[llength $points] >= $min_cells} {
+        lassign [spare_centroid $points] x y
+        lappend chosen $key $x $y
+        lappend boxes [list [expr {$x - $group_width / 2}] [expr {$x + $group_width / 2}] $y]
+      }
+    }
+    foreach key [lsort -dictionary [dict keys $cells]] {
+      set points [dict get $cells $key]
+      if {[llength $points] >= $min_cells} {
         continue
       }
-      set x_sum 0.0
-      set y_sum 0.0
+      set worst 0
       foreach point $points {
-        set x_sum [expr {$x_sum + [lindex $point 0]}]
-        set y_sum [expr {$y_sum + [lindex $point 1]}]
+        set worst [expr {max($worst, [spare_leg $point $boxes])}]
       }
-      set x [expr {round($x_sum / [llength $points])}]
-      set y [expr {round($y_sum / [llength $points])}]
+      if {$worst > $reach} {
+        lassign [spare_centroid $points] x y
+        lappend chosen $key $x $y
+        lappend boxes [list [expr {$x - $group_width / 2}] [expr {$x + $group_width / 2}] $y]
+        dict incr sparse_groups $region
+      }
+    }
+
+    set index 0
+    foreach {key x y} $chosen {
+      set points [dict get $cells $key]
 
       # The clock that most flops of the grid cell use, for an ECO that
       # takes a spare flop
@@ -178,6 +238,7 @@ proc place_spares {open_name pitch_um min_cells cell_list} {
       incr index
     }
     lappend figures spare_groups_$region $index
+    lappend figures spare_sparse_groups_$region [expr {[dict exists $sparse_groups $region] ? [dict get $sparse_groups $region] : 0}]
   }
 
   # Supplies of the new cells, by the level's connection rules
@@ -194,6 +255,7 @@ proc place_spares {open_name pitch_um min_cells cell_list} {
   write_figures spares.txt [concat [list \
     spare_pitch_um   $pitch_um \
     spare_min_cells  $min_cells \
+    spare_reach_um   $reach_um \
     spare_groups     $total_groups \
     spare_cells      $total_cells \
     spare_area_um2   [format %.3f $total_area]] $figures]

@@ -44,7 +44,8 @@ export TILE_PLACE_KEEP_RESIZE ?= 1
 export TILE_DERATE            ?= 0.05
 export TILE_SCAN_CHAINS       ?= 8
 # A spare group in every grid cell of at most 20 um that holds 20 cells or
-# more (specification, section 13)
+# more, and in every sparser one that holds a cell beyond SPARE_REACH_UM of
+# the groups (specification, section 13)
 export TILE_SPARE_PITCH       ?= 20
 export TILE_SPARE_MIN_CELLS   ?= 20
 

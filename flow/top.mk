@@ -64,7 +64,8 @@ export TOP_SETUP_MARGIN          ?= 20
 export TOP_PORT_REPEATER         ?= BUFx12f_ASAP7_75t_L
 # A spare group in every grid cell of at most 20 um that holds 20 cells or
 # more, in each lane, the control and the cells outside both, port buffers
-# and repeaters included (specification, section 13)
+# and repeaters included, and in every sparser one that holds a cell beyond
+# SPARE_REACH_UM of the groups (specification, section 13)
 export TOP_SPARE_PITCH           ?= 20
 export TOP_SPARE_MIN_CELLS       ?= 20
 

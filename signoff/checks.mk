@@ -29,9 +29,8 @@ level_top       = $(if $(filter $(ECO),$(1)),tsort,$(1))
 GATED_MIN_PCT      := 90
 SLVT_MAX_PCT       := 25
 CHAIN_MAX_FLOPS    := 1024
-# Farthest a logic cell may lie from a spare group: two legs of 36 um cost
-# up to 94 ps at SS, 7.5 % of the clock period (specification, section 13)
-SPARE_REACH_UM     := 36
+# SPARE_REACH_UM, the farthest a logic cell may lie from a spare group, is
+# set in flow/platform.mk, where the placement stage reads it too
 IDLE_MAX_PCT       := 15
 PARTIAL_MAX_PCT    := 40
 # Standard cells in mW: no workload above release 1.2 (run release-1.2)

@@ -28,7 +28,8 @@ foreach flops [scan_columns [placed_scan_flops] $chain_count] {
 # Spare cells
 # ----------------------------------------------------------------------------
 # After the chains, so that no spare flop joins one
-place_spares core $::env(TILE_SPARE_PITCH) $::env(TILE_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
+place_spares core $::env(TILE_SPARE_PITCH) $::env(TILE_SPARE_MIN_CELLS) \
+  $::env(SPARE_REACH_UM) $::env(SPARE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Port buffers, repair and legalization

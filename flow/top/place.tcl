@@ -309,7 +309,8 @@ adopt_region_cells
 # After the chains, so that no spare flop joins one, and after the port
 # buffers, repeaters and repair, so that the cells at the pins, in the
 # channels and beside the memories get groups of their own
-place_spares top $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIN_CELLS) $::env(SPARE_CELLS)
+place_spares top $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIN_CELLS) \
+  $::env(SPARE_REACH_UM) $::env(SPARE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Legalization and reports
