@@ -17,10 +17,24 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# With the spare cells as members of the lane and control groups, the tree
+# builder put leaf buffers a median 15 um from their registers, and the
+# tree's wire grew from 10,966 to 17,383 um (run spares-cts-1). The spares
+# leave their groups while the trees are built and join them again after.
+set spare_members {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getGroup] ne "NULL"} {
+    lappend spare_members $inst [$inst getGroup]
+    [$inst getGroup] removeInst $inst
+  }
+}
 clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
   -buf_list $::env(TOP_CTS_BUFFERS) \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
+foreach {inst group} $spare_members {
+  $group addInst $inst
+}
 
 # Port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
