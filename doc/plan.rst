@@ -580,7 +580,13 @@ at the top), and a group stays in the region that it was made for. Over the
 centres of a region's logic cells a grid of equal cells no larger than 20 um
 is laid, and every grid cell that holds at least 20 of them gets a group at
 their centroid. A grid cell with fewer than 20 logic cells, about as many as
-a group holds, gets none.
+a group holds, gets a group at their centroid only if one of them lies
+beyond the reach of section 13.3, less 2 um for legalization, from every
+group made so far; such grid cells are taken in order after the crowded
+ones. While the top's clock trees are built the spares leave their
+placement groups and join them again after: as members, they made the tree
+builder put leaf buffers a median 15 um from their registers and lengthen
+the tree's wire from 10,966 to 17,383 um (run spares-cts-1).
 
 The groups of run release-1.4 are listed below.
 
@@ -611,10 +617,11 @@ limit is 36 um: two legs of 36 um cost up to 94 ps at SS, 7.5 % of the
 1.25 ns clock period (a quarter of it at hclk), which keeps every spare within
 reach of the clock period. On the final layouts of run release-1.4 the
 longest legs are 21.9 um in the tile, 20.9 um in the top's control region
-and 17.5 to 25.8 um in the lanes. In the top's own region 32 repair buffers
-that the later stages put along the die's south edge under tile 4 lie 66 um
-from the nearest group, which the spare check fails (the groups are made
-before those buffers exist).
+and 17.5 to 25.8 um in the lanes. In the top's own region 32 buffers of the
+placement stage's repair along the die's south edge under tile 4 lay 66 um
+from the nearest group, in two grid cells of fewer than 20 logic cells that
+got no group, and the spare check failed; the sparser grid cells' groups of
+section 13.2 were added for them (run spares-cts-1).
 
 The cost of the two legs is taken from the kit's signal wire values
 (32.3 ohm and 0.173 fF per um) and the slow and fast Liberty tables of the

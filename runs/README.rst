@@ -387,3 +387,15 @@ clocks. A dash means that the run did not reach that figure.
        or resized, M6 to M9 unchanged, 23 nets rerouted; own checks pass but
        the power goal at full load (72.760 mW, goal 72.637) and the top's
        spare reach (32 repair buffers 66 um from a group)
+   * - spares-cts-1
+     - layout, both levels (flow)
+     - +77.8 (r15, top, flow)
+     - 0
+     - +4.7 (r15, top, flow, FF)
+     - 0
+     - 0
+     - the spares' membership of the top's placement groups lengthened the
+       clock tree's wire from 10,966 to 17,383 um; out of the groups while
+       the trees are built, the top's clock network falls 0.206 mW at full
+       load (flow's parasitics); a group in each sparse grid cell beyond
+       reach: 105 groups, spare check passes (25.9 um)
