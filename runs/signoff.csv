@@ -11,19 +11,19 @@ tsort,bench_partial_power_from_ns,622.5
 tsort,bench_partial_power_to_ns,3122.5
 tsort,bench_power_from_ns,622.5
 tsort,bench_power_to_ns,3122.5
-tsort,cell_area_um2,5232.97
+tsort,cell_area_um2,5177.1
 tsort,core_area_um2,70102.8
 tsort,die_area_um2,70102.8
 tsort,excepted_endpoints,412
 tsort,exceptions,16
-tsort,hold_slack_ns,0.005135
+tsort,hold_slack_ns,0.004544
 tsort,max_delays_ns,11.25
 tsort,period_ns,1.25
-tsort,power_mw,93.2047
-tsort,setup_slack_ns,0.057717
+tsort,power_mw,92.9159
+tsort,setup_slack_ns,0.082277
 tsort,synth_cells,23435
 tsort,timed_endpoints,24470
-tsort,wire_length_um,402658
+tsort,wire_length_um,393926
 tsort_eco2,bench_cycles,3141
 tsort_eco2,bench_gtags_per_s,6.4
 tsort_eco2,bench_idle_power_from_ns,103.75
@@ -36,19 +36,19 @@ tsort_eco2,bench_partial_power_from_ns,622.5
 tsort_eco2,bench_partial_power_to_ns,3122.5
 tsort_eco2,bench_power_from_ns,622.5
 tsort_eco2,bench_power_to_ns,3122.5
-tsort_eco2,cell_area_um2,5232.97
+tsort_eco2,cell_area_um2,5177.1
 tsort_eco2,core_area_um2,70102.8
 tsort_eco2,die_area_um2,70102.8
 tsort_eco2,excepted_endpoints,412
 tsort_eco2,exceptions,16
-tsort_eco2,hold_slack_ns,0.00446
+tsort_eco2,hold_slack_ns,0.004544
 tsort_eco2,max_delays_ns,11.25
 tsort_eco2,period_ns,1.25
-tsort_eco2,power_mw,93.2051
-tsort_eco2,setup_slack_ns,0.057717
+tsort_eco2,power_mw,92.9158
+tsort_eco2,setup_slack_ns,0.082277
 tsort_eco2,synth_cells,23205
 tsort_eco2,timed_endpoints,24472
-tsort_eco2,wire_length_um,403067
+tsort_eco2,wire_length_um,394336
 tsort_tile,bench_cycles,3141
 tsort_tile,bench_gtags_per_s,6.4
 tsort_tile,bench_idle_power_from_ns,103.75
