@@ -15,7 +15,7 @@ needs to place, supply, time and test it.
 ========
 
 ``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. Release 1.4's views (run release-1.4) are those of the
+into ``build/views/``. Release 1.4's views (run release-1.4-2) are those of the
 base tile and of ECO 2's top, a metal-only change of the base top built from
 its spare cells. They keep the ports, pin order and outlines of release 1.3
 at both levels; the top's register port now reads ``ahb_hwdata[18]`` in a

@@ -565,7 +565,7 @@ AO21, AOI21 and OAI21 cells, so a change of the register block or port up
 to about that size fits in metal. A change in each of a tile's 128 entries
 needs 128 cells of a kind per tile, far beyond the tile's 18 groups: such a
 change is a new base, not a metal-only change. ECO 2 took ten spares from
-four of the control region's groups (run release-1.4).
+four of the control region's groups (runs release-1.4 and release-1.4-2).
 
 13.2 Spread
 -----------
@@ -588,7 +588,7 @@ placement groups and join them again after: as members, they made the tree
 builder put leaf buffers a median 15 um from their registers and lengthen
 the tree's wire from 10,966 to 17,383 um (run spares-cts-1).
 
-The groups of run release-1.4 are listed below.
+The groups of run release-1.4-2 are listed below.
 
 =====  ====================  ======  =====  ==========
 Level  Region                Groups  Cells  Area (um2)
@@ -596,15 +596,17 @@ Level  Region                Groups  Cells  Area (um2)
 tile   core                  18      324    39.6
 top    lane_0 to lane_7      47      846    103.5
 top    control               6       108    13.2
-top    top                   45      810    99.0
-top    all                   98      1,764  215.8
+top    top                   52      936    114.5
+top    all                   105     1,890  231.2
 =====  ====================  ======  =====  ==========
 
 The lanes hold 4 to 8 groups each. The top's own region holds its groups at
 the die's west and east edges and along the north edge (port buffers), in the
-three channels (repeaters) and in the spine beside the memories (repair
-buffers). The block holds 4,356 spare cells (eight tiles and the top) and
-532.8 um2. Build r14-5, of the same stage, made 108 groups at the top.
+three channels (repeaters), in the spine beside the memories (repair
+buffers) and, seven of them in sparse grid cells, along the south edge. The
+block holds 4,482 spare cells (eight tiles and the top) and 548.2 um2. Run
+release-1.4, before the sparse grid cells got groups, made 98 groups at the
+top, and build r14-5 108.
 
 13.3 Reach
 ----------
@@ -615,9 +617,11 @@ routing axes from a logic cell to the farthest cell of its nearest group,
 which the spare check bounds by the farthest corner of the group's box. The
 limit is 36 um: two legs of 36 um cost up to 94 ps at SS, 7.5 % of the
 1.25 ns clock period (a quarter of it at hclk), which keeps every spare within
-reach of the clock period. On the final layouts of run release-1.4 the
-longest legs are 21.9 um in the tile, 20.9 um in the top's control region
-and 17.5 to 25.8 um in the lanes. In the top's own region 32 buffers of the
+reach of the clock period. On the final layouts of run release-1.4-2 the
+longest legs from crowded grid cells are 21.9 um in the tile, 20.9 um in the
+top's control region, 18.5 to 26.7 um in the lanes and 25.9 um in the top's
+own region, and no logic cell lies more than 32.3 um from a group. In run
+release-1.4, in the top's own region 32 buffers of the
 placement stage's repair along the die's south edge under tile 4 lay 66 um
 from the nearest group, in two grid cells of fewer than 20 logic cells that
 got no group, and the spare check failed; the sparser grid cells' groups of
@@ -643,7 +647,8 @@ Leg        SS, both legs   FF, both legs
 The top's setup slack with spares has spread widely between builds of the
 same settings: sign-off read +41.0 ps (build r14-4), +18.4 ps (build r14-5,
 paths from the control region to lane 7's memory and input stage) and
-+57.7 ps (run release-1.4), against release 1.3's +40.7 ps (run
++57.7 ps (run release-1.4) and +82.3 ps (run release-1.4-2, with the
+clock stage of run spares-cts-1), against release 1.3's +40.7 ps (run
 spares-trial-1). The spares' own share of it was not isolated. A change on
 a path with less slack than its legs cost must be timed with those wires
 before the spare is taken.
@@ -690,8 +695,8 @@ inputs' nets that it drew before.
 The tile's starting utilization is still judged on the synthesized netlist,
 2,799.9 um2 on 5,374.8 um2 of core rows, 52.09 % (section 7.1). The tile's 18
 groups add 39.6 um2, 0.74 points, so the placed tile starts at 52.83 % with
-them. The top's 98 groups add 215.8 um2, 4.1 % of its standard-cell area
-(run release-1.4).
+them. The top's 105 groups add 231.2 um2, 4.5 % of its standard-cell area
+(run release-1.4-2).
 
 13.6 Checks
 -----------

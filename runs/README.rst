@@ -399,3 +399,16 @@ clocks. A dash means that the run did not reach that figure.
        the trees are built, the top's clock network falls 0.206 mW at full
        load (flow's parasitics); a group in each sparse grid cell beyond
        reach: 105 groups, spare check passes (25.9 um)
+   * - release-1.4-2
+     - sign-off, tile, base top and ECO 2
+     - +61.8 / +82.3 / +82.3
+     - 0
+     - +6.3 / +4.5 / +4.5 (FF)
+     - 0
+     - 0
+     - one clean make signoff of ad8a83f: SIGNOFF PASS at all three, every
+       own check passed; standard cells 72.494 mW full load (goal 72.637),
+       20.685 partial, 3.462 idle; ECO 2 in ten spares, 24 nets rerouted,
+       M6 to M9 unchanged; skew 31.5 ps at the top; stock-class markers
+       10,148 and 73,784; hand-off 12 read-backs; release bars PASS at all
+       three; 119 + 20 + 88 minutes
