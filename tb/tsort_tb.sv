@@ -27,7 +27,7 @@ module tsort_tb;
   localparam int          STATUS_SLOT_STALL     = 18;
 
   localparam real    RESET_MINIMUM_NS   = 20.0;
-  localparam int     RESET_GRACE_EDGES  = 4;
+  localparam int     POWER_UP_EDGES     = 4;
   localparam int     CORE_RELEASE_EDGES = 3;
   localparam int     BUS_RELEASE_EDGES  = 2;
   localparam int     AHB_TIMEOUT        = 400;
@@ -128,6 +128,8 @@ module tsort_tb;
   bit     core_sampled      = 1'b0;
   bit     bus_sampled       = 1'b0;
   bit     bus_reset_seen    = 1'b0;
+  bit     core_powered_up   = 1'b0;
+  bit     bus_powered_up    = 1'b0;
   event   cycle_done;
 
   string  test_name = "workload";
@@ -176,11 +178,15 @@ module tsort_tb;
   // ==========================================================================
   // Edge counters and reset tracking
   // ==========================================================================
+  // The state is unknown until the power-up reset has acted, so the ports
+  // are judged from POWER_UP_EDGES on then, and from the assertion after it.
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
     if (rst_n && !core_sampled)
       core_release_edge <= edge_count + 1 + CORE_RELEASE_EDGES;
     core_sampled <= rst_n;
+    if (edge_count >= core_release_edge)
+      core_powered_up <= 1'b1;
   end
 
   always @(posedge hclk) begin
@@ -188,6 +194,19 @@ module tsort_tb;
     if (hrst_n && !bus_sampled)
       bus_release_edge <= hclk_edges + 1 + BUS_RELEASE_EDGES;
     bus_sampled <= hrst_n;
+    if (hclk_edges >= bus_release_edge)
+      bus_powered_up <= 1'b1;
+  end
+
+  // Register port in reset: ready and OKAY at every hclk edge from the
+  // assertion on
+  always @(posedge hclk) begin
+    if (bus_powered_up && hrst_n === 1'b0) begin
+      if (ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout low at an hclk edge while hrst_n is low");
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp ERROR at an hclk edge while hrst_n is low");
+    end
   end
 
   always @(negedge rst_n) begin
@@ -479,9 +498,9 @@ module tsort_tb;
     transfer_edge = edge_count + 1;
     data = deq_data[g*ENTRY_BITS +: ENTRY_BITS];
 
-    // Reset: no transfers, and both handshakes low once the reset has acted
+    // Reset: no transfers, and both handshakes low from the assertion on
     if (core_blocked()) begin
-      if ((rst_n || edge_count >= core_reset_edge + RESET_GRACE_EDGES) && edge_count < core_release_edge) begin
+      if ((rst_n || core_powered_up || edge_count >= core_reset_edge + POWER_UP_EDGES) && edge_count < core_release_edge) begin
         if (enq_ready[g] !== 1'b0)
           fail($sformatf("enq_ready[%0d] is %b while the core is in reset", g, enq_ready[g]));
         if (deq_valid[g] !== 1'b0)
