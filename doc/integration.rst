@@ -106,10 +106,11 @@ hrst_n   hclk    20 ns, with both clocks running    the second hclk edge after t
 
 The 20 ns are 16 clk and 8 hclk cycles. They cover both synchronizers, the
 registered fan-out of the core reset and the abort of a register handshake.
-While the core is in
-reset, ``enq_ready`` and ``deq_valid`` are low and register accesses get
-ERROR. In scan test, ``test_mode`` hands both raw resets past their
-synchronizers.
+While the core is in reset, from the assertion of ``rst_n`` on,
+``enq_ready`` and ``deq_valid`` are low and register accesses get ERROR.
+While ``hrst_n`` is low, from its assertion on, ``ahb_hreadyout`` is high
+and ``ahb_hresp`` OKAY. In scan test, ``test_mode`` hands both raw resets
+past their synchronizers.
 
 3.3 Start-up
 ------------
@@ -197,8 +198,9 @@ The block expects the following at enqueue.
 - ``enq_data`` of a group holds its entry while ``enq_valid`` is high and
   ``enq_ready`` is low. Bits 31:12 carry the 20-bit finish tag and bits 11:0
   the queue number, which comes back unchanged at dequeue.
-- ``enq_ready`` comes from a register and never waits for ``enq_valid``. It
-  is low in reset, while the group's tile is disabled in ``TILE_ENABLE``,
+- ``enq_ready`` comes from a register, through a gate that the core reset
+  closes from its assertion, and never waits for ``enq_valid``. It is low in
+  reset, while the group's tile is disabled in ``TILE_ENABLE``,
   during a refill, re-bin or the drain before one, during MBIST, and while a
   slot of the group holds 27 entries or more (section 5).
 - From release 1.1, ``TILE_STATUS n`` bit 18 (``SLOT_STALL``) tells the
@@ -356,7 +358,9 @@ driven low. In scan test ``test_mode`` is 1 for the whole test and
 clocks at 100 MHz. Chain ``m`` (0 to 63) runs through chain ``m mod 8`` of
 tile ``m / 8`` and through core flops of the top, and chain 64 holds the
 ``hclk`` flops. No chain mixes clocks or exceeds 1,024 flops. The
-synchronizer stages are not scanned, and ``test_mode`` bypasses them.
+synchronizer stages are not scanned, and ``test_mode`` bypasses them. The
+18 flops of the core reset's fan-out are not scanned either: in test mode
+they follow ``rst_n``, one ``clk`` edge late at its release.
 ``make scan-table`` generates the table below from the scan check and the
 final layout.
 

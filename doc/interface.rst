@@ -23,9 +23,11 @@ rst_n                   in     async   core reset, active low
 hclk                    in     --      register port clock, 400 MHz, asynchronous to clk
 hrst_n                  in     async   register port reset, active low
 enq_valid[7:0]          in     clk     enqueue request
-enq_ready[7:0]          out    clk     enqueue accept, from a register
+enq_ready[7:0]          out    clk     enqueue accept, from a register through a gate
+                                       that the core reset closes
 enq_data[255:0]         in     clk     entry: bits 31:12 tag, bits 11:0 queue number
-deq_valid[7:0]          out    clk     dequeue request, from a register
+deq_valid[7:0]          out    clk     dequeue request, from a register through a gate
+                                       that the core reset closes
 deq_ready[7:0]          in     clk     dequeue accept
 deq_data[255:0]         out    clk     entry, from a register
 ahb_hsel                in     hclk    AHB-Lite slave select
@@ -35,9 +37,11 @@ ahb_hwrite              in     hclk    write
 ahb_hsize[2:0]          in     hclk    transfer size
 ahb_hwdata[31:0]        in     hclk    write data
 ahb_hready              in     hclk    previous transfer complete
-ahb_hreadyout           out    hclk    transfer done
+ahb_hreadyout           out    hclk    transfer done, from a register through a gate that
+                                       the register port reset holds high
 ahb_hrdata[31:0]        out    hclk    read data
-ahb_hresp               out    hclk    0 OKAY, 1 ERROR
+ahb_hresp               out    hclk    0 OKAY, 1 ERROR, from a register through a gate
+                                       that the register port reset holds low
 test_mode               in     static  1 in scan test
 scan_en                 in     static  1 in scan shift
 scan_in[64:0]           in     --      scan chain inputs
@@ -194,7 +198,8 @@ multiple of ``W``, so that the entry goes to the array. The group takes a new
 5. Backpressure
 ===============
 
-``enq_ready[n]`` is a register. It is low while
+``enq_ready[n]`` is a register, and a gate closes it from the assertion of
+the core reset (section 9.1). It is low while
 
 - the core logic is in reset, or tile ``n`` is disabled in ``TILE_ENABLE``;
 - a refill, re-bin or the drain before one is running;
@@ -209,7 +214,8 @@ Because ``enq_ready`` is a register computed from counts one cycle old, up to
 A full slot therefore stalls the whole group's enqueue. No slot ever holds
 more than 32 entries, and no entry is lost.
 
-``deq_valid[n]`` is low while the core logic is in reset. A disabled tile
+``deq_valid[n]`` is low while the core logic is in reset, from the assertion
+of the core reset on. A disabled tile
 keeps dequeuing, and keeps refilling, until it is empty.
 
 6. Tile ports
@@ -226,7 +232,8 @@ before use.
 Port              Dir    Function
 ================  =====  ================================================================
 clk               in     core clock
-rst_n             in     synchronous reset, active low, from the top's registered fan-out
+rst_n             in     synchronous reset, active low, from the top's registered fan-out,
+                         which falls at the assertion of the core reset
 test_mode         in     1 in scan test
 scan_en           in     1 in scan shift
 scan_in[7:0]      in     scan chain inputs
@@ -458,13 +465,16 @@ binned or passed-out entries.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer and a registered fan-out. The core logic leaves reset at the
-third rising ``clk`` edge after the first edge at which ``rst_n`` is sampled
-high, so ``enq_ready`` can first be high after that edge. A core reset clears
-every entry, slot count, register and counter of the core domain. While the
-core is in reset, ``enq_ready`` and ``deq_valid`` are low, and AHB accesses
-get ERROR once the fabric side sees the reset (up to three ``hclk`` cycles
-after ``rst_n`` falls).
+synchronizer and a registered fan-out. The assertion clears both at once,
+with no clock edge, and the core's registers take it at the next rising
+``clk`` edge. The core logic leaves reset at the third rising ``clk`` edge
+after the first edge at which ``rst_n`` is sampled high, so ``enq_ready`` can
+first be high after that edge. A core reset clears every entry, slot count,
+register and counter of the core domain. While the core is in reset, from
+the assertion of ``rst_n`` on, ``enq_ready`` and ``deq_valid`` are low, so no
+enqueue or dequeue transfer takes place at any edge at which ``rst_n`` is
+low, and AHB accesses get ERROR once the fabric side sees the reset (up to
+three ``hclk`` cycles after ``rst_n`` falls).
 
 9.2 Register port reset
 -----------------------
@@ -472,8 +482,10 @@ after ``rst_n`` falls).
 ``hrst_n`` resets the AHB-Lite slave alone. Its logic leaves reset at the
 second rising ``hclk`` edge after the first edge at which ``hrst_n`` is
 sampled high. A transfer whose address phase is sampled at that edge or
-later is performed. Before it, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-OKAY, and transfers have no effect (reads return 0).
+later is performed. From the assertion of ``hrst_n`` until that edge,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, a wait state or ERROR
+response in progress included, and transfers have no effect (reads return
+0).
 
 9.3 Reset in the middle of an access
 ------------------------------------

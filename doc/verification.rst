@@ -397,6 +397,12 @@ Run                         Contents
                             the first read after each reset
 ==========================  ================================================================
 
+In every run the bench judges the ports through each reset: ``enq_ready``
+and ``deq_valid`` low at every sample while the core is in reset, and
+``ahb_hreadyout`` high with ``ahb_hresp`` OKAY at every ``hclk`` edge while
+``hrst_n`` is low, from the assertion on. Only the power-up reset, whose
+state is unknown until it acts, is judged from its fourth ``clk`` edge.
+
 The tile also has a stand-alone bench, ``tb/tsort_tile_tb.sv``, which the
 sign-off command runs beside the top's bench in its coverage and mutation
 checks only (``[[extra_bench]]`` of ``signoff/tsort_tile.toml``). It drives

@@ -37,7 +37,11 @@ module lane_output_stage
 
   // Entry 0 drives the port. A dequeue moves every entry down, and a popped
   // head fills the first free entry after the move.
-  assign dequeue = stage_valid[0] & deq_ready;
+  // rst_n falls at the assertion of the core reset and closes the port at
+  // once. The registers take it at the next clock edge, where it overrides a
+  // dequeue, so the dequeue leaves it out and deq_ready keeps its short path.
+  assign deq_valid = stage_valid[0] & rst_n;
+  assign dequeue   = stage_valid[0] & deq_ready;
 
   assign moved_valid = dequeue ? {1'b0, stage_valid[CREDITS-1:1]} : stage_valid;
 
@@ -83,8 +87,7 @@ module lane_output_stage
     end
   end
 
-  assign deq_valid = stage_valid[0];
-  assign deq_data  = stage_data[0];
+  assign deq_data = stage_data[0];
 
   // One credit back to the tile for each entry that leaves
   always_ff @(posedge clk) begin

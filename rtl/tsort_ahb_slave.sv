@@ -101,7 +101,8 @@ module tsort_ahb_slave
   // --------------------------------------------------------------------------
 
   // State codes are {hreadyout, hresp, req, hold}, so that the bus outputs
-  // and the request come straight from flops.
+  // and the request come straight from flops, the bus outputs through one
+  // gate each that the reset overrides.
   typedef enum logic [3:0] {
     IDLE   = 4'b1000,
     ERROR2 = 4'b1100,
@@ -167,8 +168,10 @@ module tsort_ahb_slave
       state <= state_next;
   end
 
-  assign ahb_hreadyout = state[3];
-  assign ahb_hresp     = state[2];
+  // The bus outputs close at the assertion of the reset, which falls
+  // asynchronously; the state register takes it at the next hclk edge.
+  assign ahb_hreadyout = state[3] | !hrst_n;
+  assign ahb_hresp     = state[2] & hrst_n;
   assign req           = state[1];
 
   // Write data

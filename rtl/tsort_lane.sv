@@ -62,6 +62,7 @@ module tsort_lane
   output logic                  refill_start
 );
 
+  logic                  enq_ready_q;
   logic                  input_valid;
   logic                  refill_valid;
   logic [ENTRY_BITS-1:0] refill_entry;
@@ -97,12 +98,17 @@ module tsort_lane
   logic [SRAM_BITS-1:0]  sram_write_mask;
   logic [SRAM_BITS-1:0]  mbist_expected;
 
+  // rst_n falls at the assertion of the core reset and closes the handshake
+  // at once. The registers take it at the next clock edge, where it clears
+  // the enqueue register, so the lane itself reads the register.
+  assign enq_ready = enq_ready_q & rst_n;
+
   // Enqueue register and key stage
   lane_input_stage u_input (
     .clk          (clk),
     .rst_n        (rst_n),
     .enq_valid    (enq_valid),
-    .enq_ready    (enq_ready),
+    .enq_ready    (enq_ready_q),
     .enq_data     (enq_data),
     .input_valid  (input_valid),
     .refill_valid (refill_valid),
@@ -129,7 +135,7 @@ module tsort_lane
     .mbist_running        (mbist_running),
     .enqueue_hold         (enqueue_hold),
     .input_valid          (input_valid),
-    .enq_ready            (enq_ready),
+    .enq_ready            (enq_ready_q),
     .status_read          (status_read),
     .slot_stall           (slot_stall),
     .tile_valid           (tile_ins_valid),

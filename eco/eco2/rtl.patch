@@ -84,7 +84,7 @@ diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
  
    assign address_error = !mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & !writable);
  
-@@ -118,6 +120,7 @@
+@@ -119,6 +121,7 @@
    logic   wdata_load;
    logic   rdata_load;
    logic [7:0] wdata_q;
@@ -92,7 +92,7 @@ diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
  
    assign shift_error = shift_write_q & (ahb_hwdata[4:0] > 5'(BIN_SHIFT_MAX));
    assign check_error = address_error_q | shift_error | !core_alive;
-@@ -172,11 +175,15 @@
+@@ -175,11 +178,15 @@
    assign req           = state[1];
  
    // Write data
@@ -110,7 +110,7 @@ diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
    end
  
    // Read data, taken when the acknowledge is seen; 0 out of reset
-@@ -192,6 +199,6 @@
+@@ -195,6 +202,6 @@
    // Request payload, held while req is high
    assign req_write   = write_q;
    assign req_address = {4'd0, word_q, 2'b00};
@@ -130,15 +130,16 @@ diff -ru a/rtl/tsort_lane.sv b/rtl/tsort_lane.sv
    output logic                  slot_stall,
    output logic                  lane_idle,
    output logic [SLOTS-1:0]      slots_in_use,
-@@ -130,7 +130,7 @@
+@@ -136,7 +136,7 @@
      .enqueue_hold         (enqueue_hold),
      .input_valid          (input_valid),
-     .enq_ready            (enq_ready),
+     .enq_ready            (enq_ready_q),
 -    .status_read          (status_read),
 +    .stall_clear          (stall_clear),
      .slot_stall           (slot_stall),
      .tile_valid           (tile_ins_valid),
      .bin_valid            (bin_valid),
+Only in b/rtl: tsort_lane.sv.orig
 diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
 --- a/rtl/tsort_regs.sv
 +++ b/rtl/tsort_regs.sv
