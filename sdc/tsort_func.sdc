@@ -99,11 +99,13 @@ set_false_path -hold -from [get_ports hrst_n]
 # ----------------------------------------------------------------------------
 # Register port crossings (hclk to clk)
 # ----------------------------------------------------------------------------
-# The request level enters the core through a two-flop synchronizer, and the
-# request word beside it is held from before the request rises until the
-# acknowledge is seen, at least two core cycles. One core period bounds the
-# skew of the word against the request; the clocks are asynchronous, so hold
-# is not checked.
+# The request level enters the core through a two-flop synchronizer. Of the
+# request word beside it, write_q and word_q load at the address phase,
+# before the request rises, and wdata_q at the hclk edge that raises it; the
+# word then holds until the acknowledge is seen. One core period bounds the
+# word's paths into the core, and the core takes the word only once its
+# synchronizer has seen the request, at least two clk edges later. The clocks
+# are asynchronous, so hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

@@ -61,7 +61,7 @@ max    = 105.0
 [[crossing]]
 scheme = "qualified"
 from   = ["spare_control_g2_ff_1"]
-reason = "bit 18 of the request word (the spare flop that holds it), held with wdata_q from before the request rises until the acknowledge is seen"
+reason = "bit 18 of the request word (the spare flop that holds it), loaded with wdata_q at the hclk edge that raises the request and held until the acknowledge is seen; set_max_delay 1250 bounds its path into the core, and the core takes it only once its two-flop synchronizer has seen the request, at least two clk edges later"
 
 # ----------------------------------------------------------------------------
 # Structure
