@@ -75,7 +75,8 @@ this section and of sections 6.2 and 7.2 from the final layout.
 
 The two clocks are asynchronous to each other, and no phase relation between
 them is needed. The table gives their frequencies and the uncertainty that
-the block's constraints assume.
+the block's constraints assume. hclk may run slower than 400 MHz, and may
+stop while no register access or reset is in progress.
 
 =====  ===========  ==========  ===========================================
 Clock  Functional   Scan shift  Uncertainty, setup / hold

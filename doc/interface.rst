@@ -122,9 +122,10 @@ held high, no refill running and the output stage empty, is on ``deq_data``
 with ``deq_valid`` high at edge ``A+4``. The requirement is at most 5 cycles.
 
 The tile pops its head in every cycle in which it holds an entry, holds a
-credit and is not held (section 6.3). Each pop spends a credit; each entry
-that leaves the output stage returns one four cycles later. With ``deq_ready``
-high and the array not empty the group dequeues one entry in every cycle.
+credit and is not held (section 6.3). Each pop spends a credit. After a
+dequeue transfer at edge ``T``, the tile can pop again at edge ``T + 3``.
+With ``deq_ready`` high and the array not empty the group dequeues one entry
+in every cycle.
 
 A binned or passed-out entry is written to the bin memory at edge ``A+5``
 (``D`` = 5).
@@ -163,12 +164,16 @@ entry up.
 ----------
 
 A refill moves one slot's entries into the array. It starts only with
-enqueue stalled (``enq_ready`` low) and no accepted entry in flight. From its
-start until its last entry is in the array, the head is held and enqueue
-stays stalled. Each refill increments the group's ``REFILL_COUNT``.
+enqueue stalled (``enq_ready`` low) and no accepted entry in flight. Every
+refill starts as soon as its condition holds. ``enq_ready`` falls for the
+drain, and if the condition no longer holds once nothing is in flight,
+enqueue resumes without a refill. From its start until its last entry is in
+the array, the head is held and enqueue stays stalled. Each refill increments
+the group's ``REFILL_COUNT``.
 
 1. Slot 0 is refilled as soon as the array has room for all its entries
-   (array count plus slot 0 count at most ``ENTRIES``). Its pushed part is
+   (array count plus slot 0 count at most ``ENTRIES``; an entry counts in
+   slot 0 from edge ``A+4``). Its pushed part is
    read upward, from the last pushed entry to the first, and then its
    diverted part in write order. The spill threshold is cleared at the start.
 2. With the array and slot 0 empty and a slot of 1 to 6 in use, ``V``
@@ -191,8 +196,9 @@ moment.
 -----------
 
 When the array, the output stage aside, and all slots are empty and nothing
-is in flight, the next accepted tag sets ``V`` to that tag rounded down to a
-multiple of ``W``, so that the entry goes to the array. The group takes a new
+is in flight after the edge at which the tag is taken (an entry popped at
+that edge has left), the next accepted tag sets ``V`` to that tag rounded
+down to a multiple of ``W``, so that the entry goes to the array. The group takes a new
 ``BIN_SHIFT`` at this point.
 
 5. Backpressure
@@ -208,8 +214,9 @@ the core reset (section 9.1). It is low while
   the entries in flight that can reach it (every entry in flight to the tile
   counts against slot 0, since each can cause one pass-out).
 
-Because ``enq_ready`` is a register computed from counts one cycle old, up to
-29 entries can reach one slot before the stall takes effect.
+``enq_ready`` after edge ``k`` counts every entry taken up to edge
+``k - 2``, so up to 29 entries can reach one slot before the stall takes
+effect.
 
 A full slot therefore stalls the whole group's enqueue. No slot ever holds
 more than 32 entries, and no entry is lost.
@@ -359,7 +366,7 @@ Address        Name            Type    Reset       Fields
 0x008          TILE_ENABLE     RW      0xFF        [7:0] enqueue enable of each group
 0x00C          MBIST_CONTROL   WO      --          [0] write 1 to start; reads as 0
 0x010          MBIST_STATUS    RO      0           [0] busy, [1] done, [15:8] fail of each memory
-0x040 + 4n     TILE_STATUS n   RO/W1C  0           [7:0] array count, [15:8] slots 0 to 7 in use,
+0x040 + 4n     TILE_STATUS n   RO/W1C  0x00020000  [7:0] array count, [15:8] slots 0 to 7 in use,
                                                    [16] refill or re-bin running, [17] enq_ready,
                                                    [18] SLOT_STALL (release 1.1; reads 0 in 1.0),
                                                    write 1 to clear (release 1.4; cleared by a
@@ -454,8 +461,8 @@ Every bit is written with its mask bit set and clear, to both values, so a
 mask bit stuck enabled or disabled fails the memory. ``MBIST_STATUS`` shows
 ``busy`` while the test runs, then ``done`` with a fail bit for each memory
 that gave a wrong read. A memory passes when ``done`` is set and its fail bit
-is clear. MBIST leaves every slot empty, since it starts with all counts at
-zero. The memories' enables never assert outside MBIST, refills, re-bins and
+is clear. A start clears done and the fail bits. MBIST leaves every slot
+empty, since it starts with all counts at zero. The memories' enables never assert outside MBIST, refills, re-bins and
 binned or passed-out entries.
 
 9. Resets
@@ -474,7 +481,8 @@ register and counter of the core domain. While the core is in reset, from
 the assertion of ``rst_n`` on, ``enq_ready`` and ``deq_valid`` are low, so no
 enqueue or dequeue transfer takes place at any edge at which ``rst_n`` is
 low, and AHB accesses get ERROR once the fabric side sees the reset (up to
-three ``hclk`` cycles after ``rst_n`` falls).
+three ``hclk`` cycles after ``rst_n`` falls) and until it sees the release,
+up to three ``hclk`` cycles after the core leaves reset.
 
 9.2 Register port reset
 -----------------------
