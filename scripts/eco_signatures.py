@@ -124,6 +124,9 @@ class Signatures:
 
     def of(self, net):
         stack = [net]
+        # Nets whose inputs are being evaluated: each net above one on the
+        # stack lies in its fan-in, so meeting it again is a loop
+        open_nets = set()
         while stack:
             current = stack[-1]
             if current in self.values:
@@ -152,8 +155,13 @@ class Signatures:
             inputs = {name: self.connectivity.net(instance, name) for name in cell.inputs() if name in instance.pins}
             missing = [input_net for input_net in inputs.values() if input_net not in self.values]
             if missing:
+                looped = [input_net for input_net in missing if input_net in open_nets or input_net == current]
+                if looped:
+                    raise CheckError(f"combinational loop through net {looped[0]}")
+                open_nets.add(current)
                 stack.extend(missing)
                 continue
+            open_nets.discard(current)
             support = 0
             for input_net in inputs.values():
                 support |= self.support[input_net]

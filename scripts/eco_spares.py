@@ -71,6 +71,7 @@ class Edit:
         self.edits = []
         self.touched = set()
         self.dead = []
+        self.fed_nets = set()
 
     # ------------------------------------------------------------------------
     # Functions of nets
@@ -146,10 +147,34 @@ class Edit:
                 roots.append(net)
         return roots
 
+    def depends_on(self, net, avoid):
+        """Whether the logic that drives a net reads one of the nets in avoid."""
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            if current in avoid:
+                return True
+            seen.add(current)
+            instance, _ = self.driver(current)
+            cell = self.cells.get(instance.master) if instance is not None else None
+            if cell is None or cell.kind not in ("logic", "buffer", "inverter"):
+                continue
+            pending.extend(self.connectivity.net(instance, pin) for pin in cell.inputs() if pin in instance.pins)
+        return False
+
     def nearest_net(self, value, target, what):
         candidates = list(self.index().get(value, [])) + [net for net, found in self.new_nets.items() if found == value]
         if not candidates:
             raise CheckError(f"patch: no net of the layout carries {what}")
+        # A net that the patch's new drivers feed would close a loop through
+        # the new cell: take the function from a net ahead of them
+        ahead = [net for net in candidates if not self.depends_on(net, self.fed_nets)]
+        if not ahead:
+            raise CheckError(f"patch: every net that carries {what} lies behind a net that the patch redrives")
+        candidates = ahead
 
         def distance(net):
             place = self.new_place(net) or self.place_of(net)
@@ -219,6 +244,7 @@ class Edit:
             if len(roots) != 1:
                 raise CheckError(f"patch: {entry['function']!r} is carried by {len(roots)} root nets {roots[:8]}")
             redrives[entry["by"]] = roots[0]
+            self.fed_nets.add(roots[0])
             places[entry["by"]] = self.place_of(roots[0])
             print(f"redrive {roots[0]} ({entry['function']}) by {entry['by']}")
 
@@ -250,6 +276,8 @@ class Edit:
                     break
                 instance, pin = driver, cell.inputs()[0]
             rewires[entry["by"]] = (instance, pin)
+            self.fed_nets.update(self.connectivity.net(instance, output)
+                                 for output in self.cells[instance.master].outputs() if output in instance.pins)
             places[entry["by"]] = self.positions.get(plain(instance.name))
             print(f"rewire {plain(instance.name)}/{pin} ({entry['input']} into {entry['function']}) to {entry['by']}")
 

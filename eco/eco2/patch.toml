@@ -24,6 +24,9 @@ a5         = "p('ahb_haddr[5]')"
 a6         = "p('ahb_haddr[6]')"
 a7         = "p('ahb_haddr[7]')"
 writable   = "~a7 & ~a6 & ~a5 & ~p('ahb_haddr[4]') & (p('ahb_haddr[3]') | p('ahb_haddr[2]'))"
+mapped     = "~p('ahb_haddr[11]') & ~p('ahb_haddr[10]') & ~p('ahb_haddr[9]') & ~p('ahb_haddr[8]') & ((~a7 & ~a6 & ~a5 & (~p('ahb_haddr[4]') | (~p('ahb_haddr[3]') & ~p('ahb_haddr[2]')))) | (a7 ^ a6) | (a7 & a6 & ~a5))"
+word_size  = "~p('ahb_hsize[2]') & p('ahb_hsize[1]') & ~p('ahb_hsize[0]')"
+address_error = "~mapped | ~word_size | p('ahb_haddr[1]') | p('ahb_haddr[0]') | (p('ahb_hwrite') & ~writable)"
 
 # ----------------------------------------------------------------------------
 # Bit 18 of a write's data, held with wdata_q
@@ -78,12 +81,15 @@ pins = { A = "accept & write", B = "bit18" }
 # Writable: the TILE_STATUS words 16 to 23 too
 # ----------------------------------------------------------------------------
 # The address error takes a write as an error only outside the writable
-# words and the TILE_STATUS words (haddr[7:5] = 010). haddr[5] and [7] are
-# taken from their ports, whose wires reach only the port buffers, since
-# their buffered wires run on M6 and M7; a spare buffer of each stands
+# words and the TILE_STATUS words (haddr[7:5] = 010). Its gate's input of
+# ~writable takes the new term; the base's net of ~writable keeps its
+# driver, since the BIN_SHIFT write decode reads it too. haddr[5] and [7]
+# are taken from their ports, whose wires reach only the port buffers,
+# since their buffered wires run on M6 and M7; a spare buffer of each stands
 # between the port and the logic, as every port has one.
-[[redrive]]
-function = "~writable"
+[[rewire]]
+function = "address_error"
+input    = "~writable"
 by       = "not_writable"
 
 [[cell]]
@@ -106,14 +112,18 @@ role = "nor"
 near = "not_writable"
 pins = { A = "cell('a5_buffer')", B = "cell('a7_buffer')" }
 
+# ~writable of the patch is a5 | a7 | (~a6 & ~a7 & (a4 | ~(a3 | a2))). The
+# base's only net of writable lies behind its net of ~writable, so the low
+# words that stay refused come from the decoder's own nets of ~(a3 | a2) and
+# ~a6 & ~a7.
 [[cell]]
-name = "a6_or_a7"
-role = "inv"
+name = "low_open"
+role = "oai21"
 near = "not_writable"
-pins = { A = "~a6 & ~a7" }
+pins = { A1 = "p('ahb_haddr[4]')", A2 = "~(p('ahb_haddr[3]') | p('ahb_haddr[2]'))", B = "~a6 & ~a7" }
 
 [[cell]]
 name = "not_writable"
-role = "aoi21"
+role = "nand"
 near = "not_writable"
-pins = { A1 = "~a5 & ~a7", A2 = "a6 | a7", B = "writable" }
+pins = { A = "cell('a5_a7_low')", B = "cell('low_open')" }
