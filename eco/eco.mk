@@ -50,6 +50,7 @@ eco-synth: $(ECO_BUILD)/synth/netlist.v
 # The change lies in M5 and below; M6 to M9 and their vias are held
 export ECO_MIN_LAYER ?= M2
 export ECO_MAX_LAYER ?= M5
+ECO_HELD_LAYERS ?= M6 M7 M8 M9 VIA56 VIA67 VIA78 VIA89
 
 # ----------------------------------------------------------------------------
 # Edits on spare cells
@@ -60,11 +61,11 @@ ECO_START_DEF := $(BUILD)/tsort/layout/final.def
 ECO_EDITS     := $(ECO_BUILD)/edits/edits.tcl
 
 $(ECO_EDITS): $(ECO_BUILD)/synth/netlist.v $(BUILD)/tsort/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF) $(ECO_PATCHES)/patch.toml \
-              scripts/eco_spares.py scripts/eco_signatures.py scripts/check_common.py $(TILE_LEF)
+              scripts/eco_spares.py scripts/eco_signatures.py scripts/wire_changes.py scripts/check_common.py $(TILE_LEF)
 	@mkdir -p $(@D)
 	python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) --new $< --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort \
 	  --liberty $(KIT_LIBS_TYP) --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_PATCHES)/patch.toml \
-	  --tcl $@.new --nets $(@D)/nets.txt --used $(@D)/spares_used.txt | tee $(@D)/edits.log
+	  --tcl $@.new --nets $(@D)/nets.txt --used $(@D)/spares_used.txt --held-layers $(ECO_HELD_LAYERS) | tee $(@D)/edits.log
 	mv $@.new $@
 
 .PHONY: eco-edits
@@ -121,7 +122,7 @@ ECO_BAD := $(BUILD)/checks/bad
 eco_edits_bad = python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-def $(ECO_START_DEF) \
   --new $(ECO_BUILD)/synth/netlist.v --base-synth $(BUILD)/tsort/synth/netlist.v --top tsort \
   --liberty $(KIT_LIBS_TYP) --macro-lef $(TILE_LEF) $(KIT_SRAM_LEF) --patch $(ECO_BAD)/$(1).toml \
-  --tcl $(ECO_BAD)/$(1).tcl --nets $(ECO_BAD)/$(1)_nets.txt --used $(ECO_BAD)/$(1)_used.txt
+  --tcl $(ECO_BAD)/$(1).tcl --nets $(ECO_BAD)/$(1)_nets.txt --used $(ECO_BAD)/$(1)_used.txt --held-layers $(ECO_HELD_LAYERS)
 
 .PHONY: check-eco-edits-bad check-eco-edits-clock-bad
 check-eco-edits-bad: check-eco-edits-clock-bad $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)

@@ -22,6 +22,7 @@ sys.setrecursionlimit(10000)
 
 from check_common import CheckError, Connectivity, figure, read_liberty, read_netlist, run_main, top_module
 from eco_signatures import MASK, Signatures, base_name, plain, read_def_positions, read_lef_blocks
+from wire_changes import net_wires
 
 SPARE_RE = re.compile(r"^(spare_(.+)_g(\d+))_([a-z0-9]+)_(\d+)$")
 
@@ -52,6 +53,14 @@ class Edit:
         self.macros = set(self.blocks)
         self.module = top_module(read_netlist(args.layout), args.top, args.layout)
         self.positions = read_def_positions(args.layout_def)
+        # Nets with wires or vias on the held layers: a change that reroutes
+        # one of them would move its held wires
+        self.held_nets = set()
+        if args.held_layers:
+            held = tuple(args.held_layers)
+            for net, pieces in net_wires(args.layout_def, "NETS").items():
+                if any(piece.split()[-1].startswith(held) for piece in pieces):
+                    self.held_nets.add(net)
         with open(args.patch, "rb") as handle:
             self.patch = tomllib.load(handle)
         self.new_path = args.new
@@ -174,7 +183,11 @@ class Edit:
         ahead = [net for net in candidates if not self.depends_on(net, self.fed_nets)]
         if not ahead:
             raise CheckError(f"patch: every net that carries {what} lies behind a net that the patch redrives")
-        candidates = ahead
+        # A new load reroutes the net, so it must have no wire on the held layers
+        low = [net for net in ahead if net not in self.held_nets]
+        if not low:
+            raise CheckError(f"patch: every net that carries {what} has wires on the held layers")
+        candidates = low
 
         def distance(net):
             place = self.new_place(net) or self.place_of(net)
@@ -243,6 +256,8 @@ class Edit:
             roots = self.root_nets(value)
             if len(roots) != 1:
                 raise CheckError(f"patch: {entry['function']!r} is carried by {len(roots)} root nets {roots[:8]}")
+            if roots[0] in self.held_nets:
+                raise CheckError(f"patch: {roots[0]} ({entry['function']}) has wires on the held layers")
             redrives[entry["by"]] = roots[0]
             self.fed_nets.add(roots[0])
             places[entry["by"]] = self.place_of(roots[0])
@@ -275,6 +290,10 @@ class Edit:
                 if len(loads) != 1 or cell is None or cell.kind != "buffer" or len(cell.inputs()) != 1:
                     break
                 instance, pin = driver, cell.inputs()[0]
+            old_net = self.connectivity.net(instance, pin)
+            if old_net in self.held_nets:
+                raise CheckError(f"patch: {plain(instance.name)}/{pin} would leave {old_net}, "
+                                 f"which has wires on the held layers")
             rewires[entry["by"]] = (instance, pin)
             self.fed_nets.update(self.connectivity.net(instance, output)
                                  for output in self.cells[instance.master].outputs() if output in instance.pins)
@@ -555,6 +574,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--nets", required=True, help="list of the nets whose pins change")
     parser.add_argument("--used", required=True, help="list of the spares that the edits connect")
+    parser.add_argument("--held-layers", nargs="*", default=[],
+                        help="layers and cut layers whose wires the change must keep, by name prefix")
     args = parser.parse_args()
 
     edit = Edit(args)

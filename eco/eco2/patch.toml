@@ -58,24 +58,38 @@ pins = { D = "cell('bit18_hold_1')", CLK = "clock('u_ahb.wdata_q[0]')" }
 # ----------------------------------------------------------------------------
 # Clear of the eight groups: a write with bit 18 in place of a read
 # ----------------------------------------------------------------------------
-# The clear's gate reads the accepted write with bit 18 instead of the
-# accepted read, so the clear's wires to the lanes stay as they are
-[[rewire]]
+# The accepted write with bit 18 and the TILE_STATUS bank make the clear in
+# place of the accepted read. The new gate drives the base's clear net ahead
+# of its buffer tree, whose wires to the lanes run on M6 and M7 and stay as
+# they are. The base's gate is left dead, since its input of the accepted
+# read reaches it on M6.
+[[redrive]]
 function = "read_clear"
-input    = "accept & ~write"
-by       = "write18"
+by       = "clear18"
 
 [[cell]]
 name = "bit18_high"
 role = "inv"
-near = "write18"
+near = "clear18"
 pins = { A = "~bit18" }
 
 [[cell]]
 name = "write18"
 role = "and"
-near = "write18"
+near = "clear18"
 pins = { A = "accept & write", B = "bit18" }
+
+[[cell]]
+name = "status_bank"
+role = "and"
+near = "clear18"
+pins = { A = "status", B = "~q('u_ahb.word_q[3]')" }
+
+[[cell]]
+name = "clear18"
+role = "and"
+near = "clear18"
+pins = { A = "cell('write18')", B = "cell('status_bank')" }
 
 # ----------------------------------------------------------------------------
 # Writable: the TILE_STATUS words 16 to 23 too
