@@ -412,3 +412,16 @@ clocks. A dash means that the run did not reach that figure.
        M6 to M9 unchanged; skew 31.5 ps at the top; stock-class markers
        10,148 and 73,784; hand-off 12 read-backs; release bars PASS at all
        three; 119 + 20 + 88 minutes
+   * - reset-repair-1
+     - layout, both levels and ECO 2 (flow)
+     - +49.9 / +16.1 / +16.1 (r16, flow)
+     - 0
+     - +5.7 / +5.5 / +4.7 (r16, flow, FF)
+     - 0
+     - 0
+     - the ports close at the assertion of either reset: fan-out cleared
+       at once, ports gated; a dequeue gated by the lane reset missed
+       setup by 63 ps at global route; ECO 2's edits looped on the new
+       base and would have moved an M6 net, mended in the edit script and
+       the patch (12 spares, 28 nets, M6 to M9 unchanged); bench,
+       coverage, mutants and gate-level runs pass at every level
