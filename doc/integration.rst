@@ -355,7 +355,10 @@ the macro, with its pins and write mask, because the platform ships none
 
 ``test_mode`` and ``scan_en`` are static in mission mode and must be tied or
 driven low. In scan test ``test_mode`` is 1 for the whole test and
-``scan_en`` selects shift, which opens every clock gate. Shift runs both
+``scan_en`` selects shift, which opens every clock gate. ``rst_n`` and
+``hrst_n`` are held high while the chains shift: in test mode the raw
+register port reset reaches ``ahb_hreadyout`` and ``ahb_hresp`` through
+their reset gates, and the shift-mode constraints hold both resets high. Shift runs both
 clocks at 100 MHz. Chain ``m`` (0 to 63) runs through chain ``m mod 8`` of
 tile ``m / 8`` and through core flops of the top, and chain 64 holds the
 ``hclk`` flops. No chain mixes clocks or exceeds 1,024 flops. The

@@ -22,6 +22,11 @@ set_clock_uncertainty -hold   8 [get_clocks hclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets high while the chains shift. With test_mode
+# high the raw register port reset would otherwise reach ahb_hreadyout and
+# ahb_hresp through their reset gates, a path that shift never uses.
+set_case_analysis 1 [get_ports {rst_n hrst_n}]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
