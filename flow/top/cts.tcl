@@ -46,6 +46,44 @@ estimate_parasitics -placement
 # Repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 repair_design
+
+# The scan enable's buffers are sized on estimated wires. In run
+# reset-repair-1 a BUFx2 of its tree drove 245 um to the next buffer, and
+# the routed wire broke the slew limit, which the routed repair could not
+# mend without missing setup at the scan enables. Every buffer of the tree
+# is at least BUFx6f; scan_en is static outside shift, so this costs
+# leakage alone.
+proc scan_enable_buffers {port_name} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port_name] getNet]]
+  set buffers {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend buffers $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $buffers
+}
+
+set scan_enable_upsized 0
+foreach inst [scan_enable_buffers scan_en] {
+  if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+    incr scan_enable_upsized
+  }
+}
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 adopt_region_cells
@@ -57,6 +95,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 write_timing_reports cts $corners
-write_figures cts.txt [concat [corner_figures $corners] [layout_figures]]
+write_figures cts.txt [concat [corner_figures $corners] [layout_figures] \
+  [list scan_enable_upsized $scan_enable_upsized]]
 
 close_stage
