@@ -314,6 +314,24 @@ proc write_timing_reports {stage corners} {
 }
 
 # Markers that the router left, from its report
+# A metal-only change keeps to M5 and below and holds every wire above, so
+# a net that it reroutes or loads must have none there. The control region,
+# whose spares serve changes of the register block and port, routes its own
+# wires in M5 and below: the router gets no track of the held layers over it.
+proc keep_region_below {region_name layers} {
+  set region [[ord::get_db_block] findRegion $region_name]
+  if {$region eq "NULL"} {
+    error "no region $region_name"
+  }
+  foreach box [$region getBoundaries] {
+    set area [list [to_microns [$box xMin]] [to_microns [$box yMin]] \
+                   [to_microns [$box xMax]] [to_microns [$box yMax]]]
+    foreach layer $layers {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+  }
+}
+
 proc router_markers {report_file} {
   if {![file exists $report_file]} {
     return 0

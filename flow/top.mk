@@ -22,6 +22,8 @@ export TOP_SRAM_PIN_CLEARANCE    ?= 2.16
 # A memory's pin edge stands this far past a vertical M1/M3 track
 export TOP_SRAM_PIN_PHASE        ?= 0.015
 export TOP_CONTROL_WIDTH         ?= 32.4
+# Layers that the control region's own wires leave to the nets around it
+export TOP_CONTROL_LOW_LAYERS    ?= M6 M7
 export TOP_PIN_LAYER_WEST_EAST   ?= M6
 export TOP_PIN_LAYER_NORTH_SOUTH ?= M5
 export TOP_NORTH_PIN_PITCH       ?= 0.192
@@ -92,9 +94,12 @@ export TOP_ROUTE_THREADS         ?= 8
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 # Sign-off has read setup about 4 ps and hold about 3 ps better than the
-# flow's extraction on this layout
-export TOP_ECO_SETUP_MARGIN      ?= 2
-export TOP_ECO_HOLD_MARGIN       ?= 2
+# flow's extraction on this layout. The margins are kept in hand for ECO 2,
+# made on this layout after it: its spare flop on wdata_q's clock leaf takes
+# about 0.6 ps of hold from the register port's inputs at FF, and a margin
+# of 2 ps left setup at +4.6 ps in run reset-repair-1.
+export TOP_ECO_SETUP_MARGIN      ?= 15
+export TOP_ECO_HOLD_MARGIN       ?= 5
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -15,6 +15,7 @@ set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
 # Global route
 # ----------------------------------------------------------------------------
 # Overflow stops the stage here, where it is cheap to judge
+keep_region_below control $::env(TOP_CONTROL_LOW_LAYERS)
 global_route -congestion_report_file [file join $::env(REPORT_DIR) grt_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 write_timing_reports grt_before $corners

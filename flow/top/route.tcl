@@ -14,6 +14,7 @@ set_thread_count $::env(TOP_ROUTE_THREADS)
 # ----------------------------------------------------------------------------
 # Guides and detailed route
 # ----------------------------------------------------------------------------
+keep_region_below control $::env(TOP_CONTROL_LOW_LAYERS)
 # M8 and M9 carry the supply alone
 global_route
 # Signal wires start on M2, as pin access alone uses M1. An M1 jog across a
