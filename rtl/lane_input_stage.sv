@@ -10,6 +10,7 @@ module lane_input_stage
   // Enqueue port
   input  logic                  enq_valid,
   input  logic                  enq_ready,
+  input  logic                  enq_ready_q,
   input  logic [ENTRY_BITS-1:0] enq_data,
   output logic                  input_valid,
 
@@ -59,8 +60,10 @@ module lane_input_stage
       input_valid <= enq_valid & enq_ready;
   end
 
+  // The entry loads with the ready register, ahead of the port's reset gate,
+  // so that its clock gate sees no asynchronous reset; input_valid decides.
   always_ff @(posedge clk) begin
-    if (enq_valid & enq_ready)
+    if (enq_valid & enq_ready_q)
       input_entry <= enq_data;
   end
 

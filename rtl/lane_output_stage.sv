@@ -6,6 +6,7 @@ module lane_output_stage
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   // Tile head
@@ -37,11 +38,10 @@ module lane_output_stage
 
   // Entry 0 drives the port. A dequeue moves every entry down, and a popped
   // head fills the first free entry after the move.
-  // rst_n falls at the assertion of the core reset and closes the port at
-  // once. The registers take it at the next clock edge, where it overrides a
-  // dequeue, so the dequeue leaves it out and deq_ready keeps its short path.
-  assign deq_valid = stage_valid[0] & rst_n;
-  assign dequeue   = stage_valid[0] & deq_ready;
+  // port_rst_n falls at the assertion of the core reset and closes the port
+  // at once, ahead of rst_n, which the registers take at a clock edge
+  assign deq_valid = stage_valid[0] & port_rst_n;
+  assign dequeue   = deq_valid & deq_ready;
 
   assign moved_valid = dequeue ? {1'b0, stage_valid[CREDITS-1:1]} : stage_valid;
 

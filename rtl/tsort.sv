@@ -120,6 +120,7 @@ module tsort
   tsort_regs u_regs (
     .clk           (clk),
     .rst_n         (regs_rst_n),
+    .core_rst_n_sync (core_rst_n_sync),
     .req           (req),
     .req_write     (req_write),
     .req_address   (req_address),
@@ -213,6 +214,7 @@ module tsort
     tsort_lane u_lane (
       .clk                 (clk),
       .rst_n               (lane_rst_n[n]),
+      .port_rst_n          (core_rst_n_sync),
       .scan_en             (scan_en),
       .enq_valid           (enq_valid[n]),
       .enq_ready           (enq_ready[n]),

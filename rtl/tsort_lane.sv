@@ -6,6 +6,7 @@ module tsort_lane
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   // Enqueue port
@@ -98,17 +99,18 @@ module tsort_lane
   logic [SRAM_BITS-1:0]  sram_write_mask;
   logic [SRAM_BITS-1:0]  mbist_expected;
 
-  // rst_n falls at the assertion of the core reset and closes the handshake
-  // at once. The registers take it at the next clock edge, where it clears
-  // the enqueue register, so the lane itself reads the register.
-  assign enq_ready = enq_ready_q & rst_n;
+  // port_rst_n, the synchronized core reset, falls at the assertion of the
+  // core reset and closes both handshakes at once; rst_n, its registered
+  // fan-out, follows at the next clock edge.
+  assign enq_ready = enq_ready_q & port_rst_n;
 
   // Enqueue register and key stage
   lane_input_stage u_input (
     .clk          (clk),
     .rst_n        (rst_n),
     .enq_valid    (enq_valid),
-    .enq_ready    (enq_ready_q),
+    .enq_ready    (enq_ready),
+    .enq_ready_q  (enq_ready_q),
     .enq_data     (enq_data),
     .input_valid  (input_valid),
     .refill_valid (refill_valid),
@@ -203,6 +205,7 @@ module tsort_lane
   lane_output_stage u_output (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .tile_head_valid  (tile_head_valid),
     .tile_head_data   (tile_head_data),

@@ -6,6 +6,7 @@ module tsort_regs
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             core_rst_n_sync,
 
   // Handshake from the register port
   input  logic                             req,
@@ -81,10 +82,13 @@ module tsort_regs
       armed <= 1'b1;
   end
 
-  assign accept = armed & req_seen & !ack;
+  // The synchronized core reset falls at the assertion of the core reset,
+  // a clock edge ahead of rst_n, its registered fan-out. From then on no
+  // access is taken, and an acknowledge is withdrawn at the next edge.
+  assign accept = armed & core_rst_n_sync & req_seen & !ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n | !core_rst_n_sync)
       ack <= 1'b0;
     else if (accept)
       ack <= 1'b1;

@@ -27,21 +27,12 @@ module tsort_reset_ctrl
     .rst_n_sync (core_rst_n_sync)
   );
 
-  // One flop per destination, so that each reset tree starts at its own unit.
-  // The fan-out is cleared at once when the synchronized reset falls, and
-  // released one clk edge after it.
-  always_ff @(posedge clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
-      lane_rst_n  <= '0;
-      tile_rst_n  <= '0;
-      regs_rst_n  <= 1'b0;
-      mbist_rst_n <= 1'b0;
-    end else begin
-      lane_rst_n  <= '1;
-      tile_rst_n  <= '1;
-      regs_rst_n  <= 1'b1;
-      mbist_rst_n <= 1'b1;
-    end
+  // One flop per destination, so that each reset tree starts at its own unit
+  always_ff @(posedge clk) begin
+    lane_rst_n  <= {TILES{core_rst_n_sync}};
+    tile_rst_n  <= {TILES{core_rst_n_sync}};
+    regs_rst_n  <= core_rst_n_sync;
+    mbist_rst_n <= core_rst_n_sync;
   end
 
   // Register port domain
