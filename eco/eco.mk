@@ -127,7 +127,7 @@ eco_edits_bad = python3 scripts/eco_spares.py --layout $(ECO_START_V) --layout-d
 .PHONY: check-eco-edits-bad check-eco-edits-clock-bad
 check-eco-edits-bad: check-eco-edits-clock-bad $(ECO_BUILD)/synth/netlist.v $(ECO_START_V) $(ECO_START_DEF)
 	@mkdir -p $(ECO_BAD)
-	sed 's/B = "bit18" }/B = "accept \& write" }/' $(ECO_PATCHES)/patch.toml > $(ECO_BAD)/patch_any_write.toml
+	sed 's/B = "bit18" }/B = "write" }/' $(ECO_PATCHES)/patch.toml > $(ECO_BAD)/patch_any_write.toml
 	@if cmp -s $(ECO_PATCHES)/patch.toml $(ECO_BAD)/patch_any_write.toml; then \
 	  echo "check-eco-edits-bad: bit 18 was not taken out"; exit 2; fi
 	set +e; $(call eco_edits_bad,patch_any_write) > $(ECO_BAD)/patch_any_write.log 2>&1; status=$$?; set -e; \

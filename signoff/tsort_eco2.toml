@@ -25,8 +25,8 @@ reason = "the spare flop that holds bit 18 of a write joins the clock tree at th
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# No cell is added, removed, moved or resized. The patch touches 28 nets,
-# and the router may move about two neighbours for each.
+# No cell is added, removed, moved or resized. The patch touches 31 nets,
+# and the router may move some of their neighbours.
 [[goal]]
 figure = "cells_added"
 max    = 0

@@ -15,7 +15,8 @@
 region = "control"
 
 [functions]
-accept     = "q('u_regs.armed') & q('u_regs.u_req_sync.stage2') & ~q('u_regs.ack')"
+core_alive = "(p('test_mode') & p('rst_n')) | (~p('test_mode') & q('u_reset.u_core_sync.stage2'))"
+accept     = "q('u_regs.armed') & core_alive & q('u_regs.u_req_sync.stage2') & ~q('u_regs.ack')"
 write      = "q('u_ahb.write_q')"
 bit18      = "q('u_ahb.wdata_bit18_q')"
 status     = "~q('u_ahb.word_q[5]') & q('u_ahb.word_q[4]')"
@@ -74,10 +75,16 @@ near = "clear18"
 pins = { A = "~bit18" }
 
 [[cell]]
+name = "accepted_write"
+role = "and"
+near = "clear18"
+pins = { A = "accept", B = "write" }
+
+[[cell]]
 name = "write18"
 role = "and"
 near = "clear18"
-pins = { A = "accept & write", B = "bit18" }
+pins = { A = "cell('accepted_write')", B = "bit18" }
 
 [[cell]]
 name = "status_bank"
@@ -128,13 +135,19 @@ pins = { A = "cell('a5_buffer')", B = "cell('a7_buffer')" }
 
 # ~writable of the patch is a5 | a7 | (~a6 & ~a7 & (a4 | ~(a3 | a2))). The
 # base's only net of writable lies behind its net of ~writable, so the low
-# words that stay refused come from the decoder's own nets of ~(a3 | a2) and
-# ~a6 & ~a7.
+# words that stay refused are built from the address nets and the decoder's
+# net of ~a6 & ~a7.
+[[cell]]
+name = "a2_a3_low"
+role = "nor"
+near = "not_writable"
+pins = { A = "p('ahb_haddr[2]')", B = "p('ahb_haddr[3]')" }
+
 [[cell]]
 name = "low_open"
 role = "oai21"
 near = "not_writable"
-pins = { A1 = "p('ahb_haddr[4]')", A2 = "~(p('ahb_haddr[3]') | p('ahb_haddr[2]'))", B = "~a6 & ~a7" }
+pins = { A1 = "p('ahb_haddr[4]')", A2 = "cell('a2_a3_low')", B = "~a6 & ~a7" }
 
 [[cell]]
 name = "not_writable"

@@ -45,7 +45,7 @@ diff -ru a/rtl/tsort.sv b/rtl/tsort.sv
    logic [TILES-1:0]                 slot_stall;
    logic [4:0]                       bin_shift;
    logic [TILES-1:0]                 tile_enable;
-@@ -131,7 +131,7 @@
+@@ -132,7 +132,7 @@
      .slots_in_use  (slots_in_use),
      .refill_active (refill_active),
      .enq_ready     (enq_ready),
@@ -54,7 +54,7 @@ diff -ru a/rtl/tsort.sv b/rtl/tsort.sv
      .slot_stall    (slot_stall),
      .virtual_time  (virtual_time),
      .tile_count    (tile_count),
-@@ -246,7 +246,7 @@
+@@ -248,7 +248,7 @@
        .mbist_expect        (mbist_expect),
        .mbist_clear         (mbist_clear),
        .mbist_fail          (lane_fail[n]),
@@ -63,6 +63,7 @@ diff -ru a/rtl/tsort.sv b/rtl/tsort.sv
        .slot_stall          (slot_stall[n]),
        .lane_idle           (lane_idle[n]),
        .slots_in_use        (slots_in_use[n]),
+Only in b/rtl: tsort.sv.orig
 diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
 --- a/rtl/tsort_ahb_slave.sv
 +++ b/rtl/tsort_ahb_slave.sv
@@ -121,7 +122,7 @@ diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
 diff -ru a/rtl/tsort_lane.sv b/rtl/tsort_lane.sv
 --- a/rtl/tsort_lane.sv
 +++ b/rtl/tsort_lane.sv
-@@ -51,7 +51,7 @@
+@@ -52,7 +52,7 @@
    output logic                  mbist_fail,
  
    // Status and events
@@ -130,7 +131,7 @@ diff -ru a/rtl/tsort_lane.sv b/rtl/tsort_lane.sv
    output logic                  slot_stall,
    output logic                  lane_idle,
    output logic [SLOTS-1:0]      slots_in_use,
-@@ -136,7 +136,7 @@
+@@ -138,7 +138,7 @@
      .enqueue_hold         (enqueue_hold),
      .input_valid          (input_valid),
      .enq_ready            (enq_ready_q),
@@ -143,7 +144,7 @@ Only in b/rtl: tsort_lane.sv.orig
 diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
 --- a/rtl/tsort_regs.sv
 +++ b/rtl/tsort_regs.sv
-@@ -21,7 +21,7 @@
+@@ -22,7 +22,7 @@
    input  logic [TILES-1:0][SLOTS-1:0]      slots_in_use,
    input  logic [TILES-1:0]                 refill_active,
    input  logic [TILES-1:0]                 enq_ready,
@@ -152,7 +153,7 @@ diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
    input  logic [TILES-1:0]                 slot_stall,
    input  logic [TILES-1:0][KEY_BITS-1:0]   virtual_time,
    input  logic [TILES-1:0][COUNT_BITS-1:0] tile_count,
-@@ -117,10 +117,10 @@
+@@ -121,10 +121,10 @@
  
    assign write_refused = (write_tile_enable & mbist_busy) | (start_request & !start_allowed);
  
@@ -165,3 +166,4 @@ diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
    end
  
    // --------------------------------------------------------------------------
+Only in b/rtl: tsort_regs.sv.orig
