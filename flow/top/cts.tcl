@@ -47,12 +47,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 
-# The scan enable's buffers are sized on estimated wires. In run
-# reset-repair-1 a BUFx2 of its tree drove 245 um to the next buffer, and
-# the routed wire broke the slew limit, which the routed repair could not
-# mend without missing setup at the scan enables. Every buffer of the tree
-# is at least BUFx6f; scan_en is static outside shift, so this costs
-# leakage alone.
+# The scan enable's buffers are sized on estimated wires, and the timing
+# repairs that follow then shrink and remove them for area. In run
+# reset-repair-1 its routed wires broke the slew limit at up to 475 scan
+# enables, which the routed repair could not mend without missing setup.
+# Every buffer of the tree is at least BUFx6f, and the tree is kept as it is
+# from here on; scan_en is static outside shift, so this costs leakage
+# alone.
 proc scan_enable_buffers {port_name} {
   set block [ord::get_db_block]
   set pending [list [[$block findBTerm $port_name] getNet]]
@@ -81,6 +82,8 @@ foreach inst [scan_enable_buffers scan_en] {
     $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
     incr scan_enable_upsized
   }
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 estimate_parasitics -placement
 
