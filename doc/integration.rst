@@ -362,9 +362,7 @@ their reset gates, and the shift-mode constraints hold both resets high. Shift r
 clocks at 100 MHz. Chain ``m`` (0 to 63) runs through chain ``m mod 8`` of
 tile ``m / 8`` and through core flops of the top, and chain 64 holds the
 ``hclk`` flops. No chain mixes clocks or exceeds 1,024 flops. The
-synchronizer stages are not scanned, and ``test_mode`` bypasses them. The
-18 flops of the core reset's fan-out are not scanned either: in test mode
-they follow ``rst_n``, one ``clk`` edge late at its release.
+synchronizer stages are not scanned, and ``test_mode`` bypasses them.
 ``make scan-table`` generates the table below from the scan check and the
 final layout.
 

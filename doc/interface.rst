@@ -239,8 +239,7 @@ before use.
 Port              Dir    Function
 ================  =====  ================================================================
 clk               in     core clock
-rst_n             in     synchronous reset, active low, from the top's registered fan-out,
-                         which falls at the assertion of the core reset
+rst_n             in     synchronous reset, active low, from the top's registered fan-out
 test_mode         in     1 in scan test
 scan_en           in     1 in scan shift
 scan_in[7:0]      in     scan chain inputs
@@ -462,8 +461,8 @@ mask bit stuck enabled or disabled fails the memory. ``MBIST_STATUS`` shows
 ``busy`` while the test runs, then ``done`` with a fail bit for each memory
 that gave a wrong read. A memory passes when ``done`` is set and its fail bit
 is clear. A start clears done and the fail bits. MBIST leaves every slot
-empty, since it starts with all counts at zero. The memories' enables never assert outside MBIST, refills, re-bins and
-binned or passed-out entries.
+empty, since it starts with all counts at zero. The memories' enables never
+assert outside MBIST, refills, re-bins and binned or passed-out entries.
 
 9. Resets
 =========
@@ -472,9 +471,12 @@ binned or passed-out entries.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer and a registered fan-out. The assertion clears both at once,
-with no clock edge, and the core's registers take it at the next rising
-``clk`` edge. The core logic leaves reset at the third rising ``clk`` edge
+synchronizer and a registered fan-out. The synchronizer's output falls at
+the assertion, with no clock edge, and closes ``enq_ready`` and
+``deq_valid`` through a gate in each lane and stops the register block from
+taking or acknowledging an access. The rest of the core takes the reset
+from the fan-out at the second rising ``clk`` edge. The core logic leaves
+reset at the third rising ``clk`` edge
 after the first edge at which ``rst_n`` is sampled high, so ``enq_ready`` can
 first be high after that edge. A core reset clears every entry, slot count,
 register and counter of the core domain. While the core is in reset, from

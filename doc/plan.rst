@@ -160,12 +160,13 @@ fabric domain.
 ``rst_n`` and ``hrst_n`` are asserted asynchronously and released through one
 two-flop synchronizer per domain. The core reset then reaches every lane, tile,
 register and the MBIST through one register stage, so all core logic leaves
-reset on the same edge. The assertion clears the synchronizer and that stage
-at once, with no clock edge, and the logic takes it at the next edge. Each
-lane's ``enq_ready`` and ``deq_valid`` pass through a gate that the lane's
-reset closes, and ``ahb_hreadyout`` and ``ahb_hresp`` through gates that the
-synchronized register port reset holds at ready and OKAY, so no port takes a
-transfer after a reset is asserted. Only valid and control registers are
+reset on the same edge. The synchronizer's output falls at the assertion,
+with no clock edge. Each lane's ``enq_ready`` and ``deq_valid`` pass
+through a gate on it, and the register block takes and acknowledges no
+access while it is low; ``ahb_hreadyout`` and ``ahb_hresp`` pass through
+gates that the synchronized register port reset holds at ready and OKAY. So
+no port takes a transfer after a reset is asserted, while every enable
+that a clock gate reads stays on the registered fan-out. Only valid and control registers are
 reset. Both
 resets must be held for at least 20 ns (16 ``clk`` and 8 ``hclk`` cycles),
 which covers the two synchronizers, the fan-out and the abort of a register
@@ -478,12 +479,7 @@ goals of 87.9 mW at full load and 4.3 mW idle (run power-analysis-1).
 ========
 
 Every flop is a scan flop except the synchronizer stages, which ``test_mode``
-bypasses, the 18 flops of the core reset's registered fan-out, and the spare
-flops (section 13.4). The fan-out flops clear at the assertion of the
-synchronized core reset, which has no scan twin in the kit; in test mode
-they follow ``rst_n``, cleared while it is low and set at the first ``clk``
-edge after it rises, so the test program controls the resets behind them
-through ``rst_n``. Each tile has eight chains. The
+bypasses, and the spare flops (section 13.4). Each tile has eight chains. The
 top has 65 chains: chain m (0 to 63) runs through chain m mod 8 of tile m / 8
 and through core flops of the top, and chain 64 holds the ``hclk`` flops. No
 chain mixes clocks or exceeds 1,024 flops. Every clock gate is an ICG cell
