@@ -413,15 +413,18 @@ clocks. A dash means that the run did not reach that figure.
        10,148 and 73,784; hand-off 12 read-backs; release bars PASS at all
        three; 119 + 20 + 88 minutes
    * - reset-repair-1
-     - layout, both levels and ECO 2 (flow)
-     - +49.9 / +16.1 / +16.1 (r16, flow)
+     - layout, both levels and ECO 2 (flow); first release build of
+       dc3095f to the top's sign-off
+     - +16.8 / +16.8 (r16, top and ECO 2, flow); -394 (dc3095f, shift
+       output)
      - 0
-     - +5.7 / +5.5 / +4.7 (r16, flow, FF)
+     - +6.8 / +7.1 (r16, FF, flow)
      - 0
      - 0
-     - the ports close at the assertion of either reset: fan-out cleared
-       at once, ports gated; a dequeue gated by the lane reset missed
-       setup by 63 ps at global route; ECO 2's edits looped on the new
-       base and would have moved an M6 net, mended in the edit script and
-       the patch (12 spares, 28 nets, M6 to M9 unchanged); bench,
-       coverage, mutants and gate-level runs pass at every level
+     - the ports close at the assertion of either reset; a fan-out cleared
+       at the assertion cost 942 clock-gated flops (63.5 % gated, 73.926
+       mW full load on dc3095f), so it stays registered and only the
+       ports and the register block read the synchronized reset; scan
+       enable tree kept as sized, shift SDC holds the resets, control
+       region routed below M6; ECO 2's edit script and patch mended (14
+       spares, 31 nets, M6 to M9 unchanged)

@@ -10,11 +10,11 @@ state for up to two clock edges after a reset was asserted, and the
 testbench's four-edge grace after every assertion hid it. The bench now
 judges the ports from each assertion on (only the power-up reset keeps its
 four ``clk`` edges). This run found the mend on the RTL with the sign-off
-command's lock, design and bench checks, then laid out the tile, the base
-top and ECO 2 on one build (r16, 8 threads), and ran the bench, coverage,
-mutation and gate-level checks of each level and the crossings, frozen,
-scan and reset checks that the change touches. Figures are the flow's
-unless sign-off is named.
+command's lock, design and bench checks, laid out the tile, the base top
+and ECO 2 on one build (r16, 8 threads) again after each change, and ran
+the checks that each change touched. A first release build of commit
+dc3095f stopped at the top's sign-off (section 4). Figures are the flow's
+unless sign-off or an own check is named.
 
 2. The ports in reset
 =====================
@@ -33,7 +33,8 @@ closed at the second edge after the assertion. The register port's state
 register, whose bits drive ``ahb_hreadyout`` and ``ahb_hresp``, took the
 synchronized register port reset at the first ``hclk`` edge after it.
 
-The mend was reached in three tries:
+The register port's outputs now pass gates that the synchronized register
+port reset holds at ready and OKAY. The core side took four tries:
 
 .. list-table::
    :header-rows: 1
@@ -41,93 +42,121 @@ The mend was reached in three tries:
 
    * - RTL
      - Result
-   * - the ports gated by the synchronized core reset, the fan-out still
-       registered
+   * - ports gated by the synchronized core reset, fan-out registered
      - ``test=resets`` fails at offsets 7 and 8 of the core-reset sweep: a
        ``TILE_ENABLE`` write answered OKAY never reached ``enq_ready``,
        since the register block performed it at the first edge after the
        assertion while the ports were already closed
-   * - the fan-out cleared at the assertion, the ports gated by the lane
-       reset, the lane's dequeue gated as well
-     - bench passes; the top's global-route repair read -63.2 ps, the lane
-       reset's tree in the output stage's data select
-       (``stage_data[126]``)
-   * - the same, with the lane's dequeue and capture reading the registers,
-       which the reset clears at the first edge anyway
-     - bench passes (14 of 14 items), layout below
+   * - fan-out flops with an asynchronous clear, ports gated by the lane
+       reset, the dequeue gated too
+     - bench passes; global-route repair -63.2 ps, the lane reset's tree in
+       the output stage's data select; with the dequeue on the registers,
+       laid out and signed off as commit dc3095f (section 4)
+   * - fan-out registered with a gate behind each flop
+     - bench passes; synthesis gates 3,710 of 5,025 flops
+   * - fan-out registered as in release 1.4; the lanes' handshakes and the
+       register block's accept and acknowledge read the synchronized core
+       reset
+     - bench passes (14 of 14 items; the sweep answers ERROR at offsets 5
+       to 8, OKAY with the write seen from 9); 4,652 of 5,025 flops gated,
+       as for release 1.4
 
-The fan-out's 18 flops now have an asynchronous clear, which the kit's scan
-flops lack, so they stand off the chains beside the ten synchronizer flops
-(scan check: 28 other plain flops, 65 chains shift, longest 689).
+The second and third tries made every enable that reads a lane or
+register-block reset untimed for synthesis, which left 942 flops without a
+clock gate (the register block's three counter banks, 160 bits of the
+lanes' enqueue registers, the MBIST sequencer). On commit dc3095f the own
+gating check read 63.53 % at the top (at least 90 %), and the own power
+check on that build's sign-off parasitics read 73.926 mW at full load,
+22.186 mW partial and 4.947 mW idle against goals of 72.637, 21.027 and
+3.859 mW: the top's own cells drew about 1.5 mW more in every workload.
 
-3. ECO 2 on the new base
-========================
+3. Layout
+=========
 
-ECO 2 is made again on the new base from the same RTL and bench patches
-(each needed one line of context). Its edit script did not finish: after
-22 minutes it held 10 GB. A trace showed it evaluating the function of
-the new ``not_writable`` net without end. The new base's synthesis derives
-writable from its net of ~writable, so the only net of writable that the
-cell could read lay behind the net that it redrove, and the signatures went
-round that loop. Two more faults of the old patch on this base followed:
+The first release build of commit dc3095f (section 4) and the builds after
+it showed four faults of the layout, each mended in the flow:
 
-- The BIN_SHIFT write decode (``shift_write_q``) reads the same net of
-  ~writable, so redriving it changed that register's function, and the
-  comparison with the patched synthesis refused the edits.
-- The clear's gate sits beside lane 2's memory, 42 um east of the control
-  region, and its input of the accepted read (``net59317``) reached it with
-  three M6 wires and six V5 cuts. Taken off that input, the net was routed
-  again in M5 and below and lost them; sign-off's frozen check would fail.
+- A BUFx2 of the scan enable's tree drove 245 um, and sign-off read a slew
+  of 0.413 ns at SS (limit 0.32). On the fourth RTL the clock stage's timing
+  repair, which resizes for area, shrank the tree until 475 scan enables
+  broke the limit (up to 1.57 ns), and every routed round that buffered it
+  missed setup and was undone. The tree's buffers are now at least BUFx6f
+  and kept as sized from the clock stage on.
+- In shift mode ``test_mode`` hands the raw register port reset to the new
+  gates, a combinational path from ``hrst_n`` to ``ahb_hreadyout`` that the
+  shift constraints give no time (-394 ps at SS). The tester holds both
+  resets high while the chains shift, and the shift SDC now says so.
+- ECO 2's edit script ran for 22 minutes and 10 GB without an end: on the
+  new base the only net of writable lay behind the net of ~writable that
+  the patch redrove, and the signatures went round that loop. The same net
+  also fed the BIN_SHIFT write decode, and the clear's gate, beside a
+  memory 42 um east of the control region, read the accepted read on an M6
+  net that the rewire would have rerouted. The script now stops at a loop
+  and never takes or reroutes a net with wires on M6 to M9, and the patch
+  rewires the address error and redrives the clear's net instead.
+- On the next base every net of ``~word_q[3]`` ran on M6 or M7 inside the
+  control region, so the patch found none to use. The global router now
+  gets no M6 or M7 track over the control region, whose spares serve
+  changes of the register block and port.
 
-The edit script now stops at a combinational loop, takes a pin's net only
-ahead of the nets that the patch drives, and neither reroutes nor takes a
-load from a net with wires on M6 to M9 or their cuts. Each rule was seen to
-stop the old patch. The patch rewires the address error's input of
-~writable instead, and drives the clear's net, which runs on M2 and M3 to
-its buffer tree, from two new AND2 cells, leaving the base's gate dead.
+The routed repair's margins rose from 2 ps to 15 ps setup and 5 ps hold,
+since ECO 2 is made after it: with 2 ps the base ended at +4.6 ps setup and
+ECO 2's spare flop left +2.2 ps hold at FF.
 
-4. Figures
+4. The first release build
+==========================
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit dc3095f (the second RTL)
+from a clean clone signed off the tile (SIGNOFF PASS, 27 checks) and
+stopped at the top's sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst wire65389/A 0.4131 ns (at most 0.32), wire65370/A 0.3745 ns (at most 0.32)
+   FAIL  slack        45 of 48 items passed
+           fail output_setup/shift/SS: -0.39403 ns (at least 0), hrst_n to ahb_hreadyout; 2 of 371 endpoints miss
+
+The run was stopped there; ECO 2 was not made on that build. Its layout and
+sign-off parasitics gave the gating and power figures of section 2.
+
+5. Figures
 ==========
+
+Build r16 with commit 48f6510, the release commit:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
-   * - Figure (flow, SS setup, FF hold)
-     - Release 1.4 (r15)
-     - r16, base top
-     - r16, ECO 2
-   * - setup
-     - +77.8 ps (both tops)
-     - +16.1 ps
-     - +16.1 ps
-   * - hold at FF
-     - +4.7 ps (both tops)
-     - +5.5 ps
-     - +4.7 ps
-   * - standard cells
-     - --
-     - 43,812
-     - 43,812
-   * - spares used, nets touched
-     - 10, 22
-     - --
-     - 12, 28
-   * - nets changed on M6 to M9 and their cuts
+   * - Figure
+     - Base top
+     - ECO 2
+   * - setup at SS, flow
+     - +16.8 ps
+     - +16.8 ps
+   * - hold at SS / FF, flow
+     - +15.8 / +6.8 ps
+     - +14.6 / +7.1 ps
+   * - slew and load violations, flow
      - 0
+     - 0
+   * - sign-off slack and electrical (``--only``)
+     - pass: setup +38.9 ps at SS, hold +5.6 ps at FF
      - --
-     - 0 (28 on M2 and M3)
+   * - spares used, dead cells, nets touched
+     - --
+     - 14, 1, 31
+   * - nets changed on M6 to M9 and their cuts
+     - --
+     - 0 (31 on M2 to M5)
+   * - standard cells, full load / idle, own power check on the flow's
+       parasitics (estimate)
+     - 73.279 / 3.419 mW
+     - --
 
-The top's worst paths run from the tile's outputs to the lanes' bin write
-and output stage registers (``write_entry[30]``, ``stage_data[95]``), not
-through the reset gates; the spread of these paths between builds is listed
-open since release 1.4. The tile's RTL did not change, and its layout gave
-+49.9 ps setup and +5.7 ps hold at FF. On build r16 the bench, coverage and
-mutation checks of the top and tile and the bench and coverage checks of
-ECO 2 passed, as did the gate-level runs of all three, and crossings,
-structure and the constraint checks of the base top, frozen of ECO 2 (17 of
-17), and the scan and reset checks of all three. The mutation check of the
-top caught 28 of 30 and 20 of 20: the refill survivor, and a new one, the
-lane reset stuck at 1 in the bin memory's write enable, which adds a write
-that the reset discards (verification plan, section 6). The whole sign-off
-followed in run release-1.5.
+The flow's parasitics read the tiles 0.682 mW above sign-off's at full load
+(65.388 against 64.706 mW on commit dc3095f's tile). The bench, coverage
+and mutation checks of the second RTL and the bench checks of the fourth at
+the top and ECO 2's copy passed. The whole sign-off followed in run
+release-1.5.
