@@ -439,8 +439,8 @@ flag, whose refill stall sets it, or whose clear wins over a set fail
 6. Mutants
 ==========
 
-The sign-off command's mutation check at the top leaves two survivors. The
-first is the condition ``launch_step != 3'd0`` of ``window_load`` in the refill sequencer
+The sign-off command's mutation check at the top leaves one survivor: the
+condition ``launch_step != 3'd0`` of ``window_load`` in the refill sequencer
 stuck at 1, so that a slot-0 refill also loads ``V``. The value loaded is
 ``V + (0 << s)``, which is ``V`` itself, because the new window base is
 formed from the ``V`` register in the same cycle for every ``s``. No other
@@ -450,19 +450,7 @@ register holds a window, and ``window_load`` reaches nothing but the load of
 sign-off command's own proof over the whole top stays undecided, and the
 check still counts the mutant as a survivor.
 
-The second, in the draw from release 1.5 on, is the lane reset stuck at 1 in the reset of the bin memory's write enable
-(``rtl/lane_bin_control.sv`` line 170, lane 6), so that the write enable
-takes its next value at the first ``clk`` edge of a core reset instead of
-clearing. An entry on its way to a slot at that edge is then written to the
-bin memory at the second edge. Every slot count is cleared at the first edge,
-so that word is never read, and the bench allows memory accesses up to the
-second edge after ``rst_n`` falls, since ``rst_n`` reaches the registers
-within one core period and the first edge can come sooner. The
-specification promises nothing at the ports that the mutant changes, and no
-bench run can catch it; it stays counted as a survivor, and no proof of it
-was written.
-
-``make formal-refill`` proves the refill mutant equivalent. A script writes a copy
+``make formal-refill`` proves the mutant equivalent. A script writes a copy
 of the refill sequencer with the mutation applied, and the sequencer and the
 key stage that it drives are built once from the design and once with that
 copy. Both get the same free inputs, which stand for every other lane signal

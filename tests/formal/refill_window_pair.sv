@@ -24,6 +24,7 @@ module refill_window_pair
   // Enqueue port
   input  logic                  enq_valid,
   input  logic                  enq_ready,
+  input  logic                  enq_ready_q,
   input  logic [ENTRY_BITS-1:0] enq_data,
   output logic                  input_valid,
 
@@ -68,6 +69,7 @@ module refill_window_pair
     .rst_n        (rst_n),
     .enq_valid    (enq_valid),
     .enq_ready    (enq_ready),
+    .enq_ready_q  (enq_ready_q),
     .enq_data     (enq_data),
     .input_valid  (input_valid),
     .refill_valid (refill_valid),
