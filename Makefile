@@ -30,6 +30,10 @@ tsort_tile_FLOW      := tile
 
 tsort_SDC            := sdc/tsort_func.sdc
 tsort_SHIFT_SDC      := sdc/tsort_shift.sdc
+# Sign-off's functional constraints: the layout's and the exceptions that the
+# layout leaves out, joined into one file for the tools that take one
+tsort_tile_FUNC_SIGNOFF_SDC := $(tsort_tile_SDC)
+tsort_FUNC_SIGNOFF_SDC      := $(BUILD)/sdc/tsort_func_signoff.sdc
 tsort_CLOCKS         := clk hclk
 tsort_FLOW           := top
 tsort_BLACKBOX       := tsort_tile
@@ -367,6 +371,21 @@ formal-refill-bad:
 	status=0; bash tests/formal/refill_window.sh never $(BUILD)/formal/refill_window_bad || status=$$?; \
 	test $$status -eq 1
 
+$(tsort_FUNC_SIGNOFF_SDC): sdc/tsort_func.sdc sdc/tsort_func_gates.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The rise of the synchronized core reset never reaches enq_ready or
+# deq_valid (the reason of the false path in the functional SDC), and the
+# proof failing on copies whose ready register or output stage lacks its reset
+.PHONY: formal-port-gate formal-port-gate-bad
+formal-port-gate:
+	bash tests/formal/port_gate.sh design $(BUILD)/formal/port_gate
+formal-port-gate-bad:
+	for variant in no-ready-reset no-stage-reset; do \
+	  status=0; bash tests/formal/port_gate.sh $$variant $(BUILD)/formal/port_gate_$$variant || status=$$?; \
+	  test $$status -eq 1 || exit 1; done
+
 # Own checks of the targets that sign-off does not judge
 include signoff/checks.mk
 include doc/power.mk
@@ -376,7 +395,7 @@ include doc/integration.mk
 # Continuous integration and sign-off
 # ============================================================================
 # The bench and the flow run side by side, each step in order within its group
-CI_BENCH_STEPS ?= bench-top bench-eco formal-refill formal-refill-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
+CI_BENCH_STEPS ?= bench-top bench-eco formal-refill formal-refill-bad formal-port-gate formal-port-gate-bad check-power-goals-bad check-tile-power-bad check-entry-gating-bad \
                   check-power-sources-bad check-spares-bad \
                   bench-tile-alone bench-tile-alone-bad
 CI_FLOW_STEPS  ?= bench-tile synth-tile tile-place check-stage check-stage-fault tile-views equivalence check-floorplan check-floorplan-bad synth-top early

@@ -256,7 +256,8 @@ flat_inputs = $(if $(filter final,$(FLAT_STAGE)), \
 # A final netlist older than its database no longer matches the extracted
 # SPEF, so the check refuses it rather than rewrite the build's netlists.
 check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST), \
-                   $(BUILD)/tsort/layout/$(FLAT_STAGE).odb $(BUILD)/tsort_tile/layout/$(FLAT_STAGE).odb)
+                   $(BUILD)/tsort/layout/$(FLAT_STAGE).odb $(BUILD)/tsort_tile/layout/$(FLAT_STAGE).odb) \
+                   $(tsort_FUNC_SIGNOFF_SDC)
 	@mkdir -p $(CHECKS)
 	@$(if $(filter final,$(FLAT_STAGE)),for pair in "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LEVEL)" "$(FLAT_BLOCK_NETLIST) tsort_tile"; do \
 	  set -- $$pair; if [ $(BUILD)/$$2/layout/final.odb -nt $$1 ]; then \
@@ -265,7 +266,7 @@ check-flat-timing: $(if $(filter final,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT
 	python3 scripts/check_flat_timing.py --pnr "$(PNR)" --top tsort --block tsort_tile $(flat_inputs) \
 	  --libs-slow $(KIT_LIBS_SLOW) --libs-fast $(KIT_LIBS_FAST) --macro-libs $(KIT_SRAM_LIB) \
 	  --views $(call tile_lib,slow) $(call tile_lib,fast) \
-	  --mode func=$(tsort_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/$(FLAT_NAME) | tee $(CHECKS)/$(FLAT_NAME).log
+	  --mode func=$(tsort_FUNC_SIGNOFF_SDC) shift=$(tsort_SHIFT_SDC) --work $(CHECKS)/$(FLAT_NAME) | tee $(CHECKS)/$(FLAT_NAME).log
 
 # ECO 2's top with the base tiles
 .PHONY: check-flat-timing-eco
