@@ -572,7 +572,14 @@ AO21, AOI21 and OAI21 cells, so a change of the register block or port up
 to about that size fits in metal. A change in each of a tile's 128 entries
 needs 128 cells of a kind per tile, far beyond the tile's 18 groups: such a
 change is a new base, not a metal-only change. ECO 2 took ten spares from
-four of the control region's groups (runs release-1.4 and release-1.4-2).
+four of the control region's groups on release 1.4's base (run
+release-1.4-2), and fourteen from four groups on release 1.5's (run
+release-1.5), where no net carried the accepted write or ~(a3 | a2).
+
+A spare change keeps to M5 and below and holds every wire above, so a net
+that it loads or reroutes must have none there. The control region's own
+wires therefore route in M5 and below (the global router gets no M6 or M7
+track over it), and the edit script refuses a net with wires above M5.
 
 13.2 Spread
 -----------
