@@ -428,3 +428,15 @@ clocks. A dash means that the run did not reach that figure.
        enable tree kept as sized, shift SDC holds the resets, control
        region routed below M6; ECO 2's edit script and patch mended (14
        spares, 31 nets, M6 to M9 unchanged)
+   * - release-1.5
+     - sign-off, tile, base top and ECO 2
+     - +61.8 / +38.9 / +38.8
+     - 0
+     - +6.3 / +5.6 / +7.1 (FF)
+     - 0
+     - 0
+     - one clean make signoff of d7b7ef1: SIGNOFF PASS at all three, every
+       own check passed; ports closed in reset at every level; standard
+       cells 72.515 mW full load (goal 72.637), 20.653 partial, 3.401 idle;
+       ECO 2 in fourteen spares, 31 nets rerouted, M6 to M9 unchanged; flat
+       setup +38.9 ps; stock-class markers 10,148 and 72,616; 69 minutes

@@ -120,6 +120,29 @@ stopped at the top's sign-off:
 The run was stopped there; ECO 2 was not made on that build. Its layout and
 sign-off parasitics gave the gating and power figures of section 2.
 
+4.1 The second release build
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit 293e192 (the fourth RTL
+and the layout fixes above) from a clean clone gave SIGNOFF PASS for the
+tile (27 checks), the base top (29) and ECO 2 (30) in 68 minutes, and then
+failed one own check, flat timing:
+
+.. code-block:: text
+
+   worst output setup path in func_slow: -16.8 ps from u_reset.u_core_sync.stage2$_DFF_PN0_/QN to enq_ready[0]
+   FAIL: setup misses by 16.8 ps in func at slow
+   FAIL: setup misses by 45.9 ps in func at slow        (ECO 2's top)
+
+Sign-off per level read +3.4 ps on the same path (output setup). Only the
+synchronized reset's asynchronous fall passes the port gates; its rise at
+a clk edge meets cleared ready registers and output stages. Commit d7b7ef1
+proves this (``make formal-port-gate``) and takes the rise as a setup false
+path in a sign-off constraint file that the layout does not read, so its
+layout is that of 293e192 (run release-1.5). The other own checks of that
+build were not read before the next run reused its folder; run release-1.5
+ran them all on the same layout.
+
 5. Figures
 ==========
 
