@@ -53,7 +53,7 @@ view_readback_libs_tsort_tile :=
 
 # $(1) level, $(2) mode or corner, $(3) corner
 view_libs   = $(KIT_LIBS_$(view_kit_$(2))) $(call view_macro_libs_$(1),$(2))
-view_sdc    = $(if $(filter func,$(2)),$($(1)_FUNC_SIGNOFF_SDC),$($(1)_SHIFT_SDC))
+view_sdc    = $(if $(filter func,$(2)),$($(1)_SDC),$($(1)_SHIFT_SDC))
 view_spef   = $(VIEW_PARASITICS)/$(call view_source,$(1))/parasitics/$(view_spef_$(2)).spef
 handoff_sdc = $(VIEWS)/$(1)_$(2)_$(3).sdc
 

@@ -1,9 +1,10 @@
 # ============================================================================
 # tsort_func_gates.sdc : block top, functional mode, port reset gates
 # ============================================================================
-# Sign-off, flat timing and the hand-off SDC read this file after
-# tsort_func.sdc. Synthesis and layout do not, so that they keep the reset
-# gates' paths fast as well.
+# Sign-off and flat timing read this file after tsort_func.sdc. Synthesis
+# and layout do not, so that they keep the reset gates' paths fast as well,
+# nor does the hand-off SDC, which is read against the block's timing model
+# where these cells do not exist.
 
 # ----------------------------------------------------------------------------
 # Lane handshake gates
