@@ -475,6 +475,18 @@ sequence proof found one at step 3 and the step proof in a single state. A
 proof that ends undecided, or a script that cannot apply its mutation,
 exits with 2 and fails both targets.
 
+``make formal-port-gate`` proves the reason of the one false path inside
+the core clock (``sdc/tsort_func_gates.sdc``): when the synchronized core
+reset rises at a ``clk`` edge, the lane's ready register and output stage
+are still cleared, so the rise never reaches ``enq_ready`` or
+``deq_valid`` through their reset gates. The proof reads the reset control,
+the ready register's and the output stage's RTL with the kit's cell models,
+keeps the synchronizer's clear asynchronous between the edges, starts in
+reset and uses the PDR engine of ABC, unbounded. ``make
+formal-port-gate-bad`` runs it on a copy without the ready register's
+reset and on one without the output stage's, and passes only when both
+report a counterexample. Both run in CI.
+
 At the tile, the mutation check of runs tile-route-3, closure-1, closure-2,
 release-1 and release-1.1 caught 29 of 30 mutants and 19 of 20 in the
 control draw, with the top's bench alone. The two survivors both force the
