@@ -165,7 +165,8 @@ entry up.
 
 A refill moves one slot's entries into the array. It starts only with
 enqueue stalled (``enq_ready`` low) and no accepted entry in flight. Every
-refill starts as soon as its condition holds. ``enq_ready`` falls for the
+refill starts as soon as its condition holds, except as section 4.5 states.
+``enq_ready`` falls for the
 drain, and if the condition no longer holds once nothing is in flight,
 enqueue resumes without a refill. From its start until its last entry is in
 the array, the head is held and enqueue stays stalled. Each refill increments
@@ -188,9 +189,11 @@ the group's ``REFILL_COUNT``.
 ----------
 
 When the ring rotates by ``k`` < 7 and the old slot 7 is in use, that slot is
-re-binned under the new ``V`` before enqueue resumes: each entry is written
-to slot ``min(7, key >> s)``. The slots that it writes are empty at that
-moment.
+re-binned under the new ``V``, ahead of every entry taken after the rotation:
+each entry is written to slot ``min(7, key >> s)``. The slots that it writes
+are empty at that moment. Enqueue can resume before the re-binned entries
+count in their slots, so a rotation or jump that only they make due can start
+after enqueue has resumed.
 
 4.6 Re-base
 -----------
