@@ -83,12 +83,14 @@ module tsort_regs
   end
 
   // The synchronized core reset falls at the assertion of the core reset,
-  // a clock edge ahead of rst_n, its registered fan-out. From then on no
-  // access is taken, and an acknowledge is withdrawn at the next edge.
+  // a clock edge ahead of rst_n, its registered fan-out: from then on no
+  // access is taken. An acknowledge given before the assertion stays until
+  // rst_n clears it at the second clk edge, so that the fabric sees it and
+  // completes the access.
   assign accept = armed & core_rst_n_sync & req_seen & !ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n | !core_rst_n_sync)
+    if (!rst_n)
       ack <= 1'b0;
     else if (accept)
       ack <= 1'b1;

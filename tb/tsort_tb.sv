@@ -2210,10 +2210,11 @@ module tsort_tb;
         reg_check(ADDRESS_TILE_ENABLE, 32'hFF, $sformatf("%s at offset %0d", kind_name, offset));
         if (enq_ready !== {TILES{1'b1}})
           fail($sformatf("%s at offset %0d: enq_ready 0x%02h after the reset", kind_name, offset, enq_ready));
+        // Whether a write answered OKAY took effect is judged against its
+        // core edge in reset_core_after_take: the reset hides a write taken
+        // in the clk cycle before it
         if (kind == 0 && r.error && pattern_entries != 0)
           fail($sformatf("%s at offset %0d: a write answered ERROR took effect", kind_name, offset));
-        if (kind == 0 && !r.error && !r.abandoned && pattern_entries == 0)
-          fail($sformatf("%s at offset %0d: a write answered OKAY never took effect", kind_name, offset));
       end
       $display("%s at offset %0d cycles: %s, write seen %0d time(s)", kind_name, offset,
                r.abandoned ? "abandoned" : (r.error ? "ERROR" : "OKAY"), pattern_entries);
@@ -2253,6 +2254,99 @@ module tsort_tb;
       $display("first access after a core reset: %s", r.error ? "ERROR" : "OKAY");
       reg_write(ADDRESS_TILE_ENABLE, 32'hFF, "TILE_ENABLE");
     end
+  endtask
+
+  // Offset from a falling hclk edge to the clk edge at which the core takes
+  // a TILE_ENABLE write started after it, with the handshake idle, from the
+  // edge that loads the value into enq_ready; -1 if the value never shows
+  task automatic write_take_offset(logic [TILES-1:0] value, output real offset_ns);
+    ahb_response_t r;
+    real start;
+
+    wait_cycles(16);
+    watch_pattern = value;
+    pattern_entries = 0;
+    pattern_now = 1'b0;
+    offset_ns = -1.0;
+    @(negedge hclk);
+    start = $realtime;
+    fork
+      ahb_transfer(1'b1, ADDRESS_TILE_ENABLE, 32'(value), r);
+      begin
+        for (int cycle = 0; cycle < 60 && offset_ns < 0.0; cycle++) begin
+          @(negedge clk);
+          #(0.001);
+          if (pattern_entries != 0)
+            offset_ns = $realtime - 0.001 - 1.5 * clk_period_ns - start;
+        end
+      end
+    join
+    if (r.error)
+      fail("undisturbed TILE_ENABLE write got ERROR");
+    reg_write(ADDRESS_TILE_ENABLE, 32'hFF, "TILE_ENABLE");
+  endtask
+
+  // A core reset against the clk edge at which the core takes a TILE_ENABLE
+  // write: half a cycle before it the write is dropped with ERROR; half a
+  // cycle after it the write was acknowledged and completes with OKAY,
+  // although the reset closes enq_ready before it can show the value; a
+  // cycle later it completes with OKAY and shows. The edge is measured on
+  // an undisturbed copy of the write before and after each trial, and a
+  // trial is judged only where both copies find the same edge (hclk drifts
+  // by a few ps a cycle between them).
+  task automatic reset_core_after_take();
+    ahb_response_t r[3];
+    int shown[3];
+    real before_ns;
+    real after_ns;
+    real reset_at;
+    int judged;
+
+    judged = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      write_take_offset(8'h69, before_ns);
+      for (int place = 0; place < 3; place++) begin
+        wait_cycles(16);
+        watch_pattern = 8'h69;
+        pattern_entries = 0;
+        pattern_now = 1'b0;
+        reset_at = before_ns + (real'(place) - 0.5) * clk_period_ns;
+        @(negedge hclk);
+        fork
+          ahb_transfer(1'b1, ADDRESS_TILE_ENABLE, 32'h69, r[place]);
+          begin
+            if (before_ns >= 0.0) begin
+              #(reset_at);
+              rst_n = 1'b0;
+              #(clear_of_edges($realtime + RESET_MINIMUM_NS) - $realtime);
+              rst_n = 1'b1;
+            end
+          end
+        join
+        wait_out_of_reset();
+        wait_cycles(8);
+        shown[place] = pattern_entries;
+      end
+      write_take_offset(8'h69, after_ns);
+      $display("core reset against the edge that takes a TILE_ENABLE write (%0.3f ns, then %0.3f ns): %s %0d, %s %0d, %s %0d",
+               before_ns, after_ns, r[0].error ? "ERROR" : "OKAY", shown[0], r[1].error ? "ERROR" : "OKAY", shown[1],
+               r[2].error ? "ERROR" : "OKAY", shown[2]);
+      if (before_ns >= 0.0 && after_ns >= 0.0 && after_ns - before_ns < 0.5 * clk_period_ns
+          && before_ns - after_ns < 0.5 * clk_period_ns) begin
+        judged++;
+        if (!r[0].error || shown[0] != 0)
+          fail($sformatf("core reset half a clk cycle before the core took a TILE_ENABLE write: %s, shown %0d time(s)",
+                         r[0].error ? "ERROR" : "OKAY", shown[0]));
+        if (r[1].error)
+          fail("core reset half a clk cycle after the core took a TILE_ENABLE write: ERROR");
+        if (r[2].error || shown[2] != 1)
+          fail($sformatf("core reset a clk cycle and a half after the core took a TILE_ENABLE write: %s, shown %0d time(s)",
+                         r[2].error ? "ERROR" : "OKAY", shown[2]));
+      end
+      wait_cycles(random_range(1, 40));
+    end
+    if (judged < 4)
+      fail($sformatf("core reset against a taken write: only %0d of 8 trials had a stable edge", judged));
   endtask
 
   // Core reset with every array full, no insertion or pop pending, and binned
@@ -2345,6 +2439,7 @@ module tsort_tb;
     reset_full_arrays();
     reset_bus_in_traffic();
     reset_core_first_access();
+    reset_core_after_take();
     reset_test_mode();
 
     // Length of an undisturbed TILE_ENABLE write, in clk cycles
