@@ -67,7 +67,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      // Unmapped, misaligned and non-word transfers
      unmapped = '{12'h014, 12'h018, 12'h03C, 12'h0E0, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
-@@ -2407,7 +2422,8 @@
+@@ -2502,7 +2517,8 @@
        fail($sformatf("slot stall: group %0d enq_ready high with slot %0d full", g, slot));
    endtask
  
@@ -77,7 +77,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    task automatic case_stall_sticky();
      int g;
      int slots[$];
-@@ -2422,9 +2438,11 @@
+@@ -2517,9 +2533,11 @@
        what = $sformatf("slot stall, slot %0d full", slots[i]);
        fill_slot(g, slots[i], full_status);
  
@@ -90,7 +90,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        drain(g, 3000, what);
        if (enq_ready[g] !== 1'b1)
          fail($sformatf("%s: enq_ready low after the group drained", what));
-@@ -2433,7 +2451,9 @@
+@@ -2528,7 +2546,9 @@
        reg_check(ADDRESS_ENQ_COUNT + 12'(4 * g), 32'(enq_since_reset[g]), {what, ", ENQ_COUNT"});
        reg_read(ADDRESS_VIRTUAL_TIME + 12'(4 * g), value, {what, ", VIRTUAL_TIME"});
        reg_check(status_address(g), 32'h0006_0000, {what, ", after the stall ended"});
@@ -101,7 +101,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      end
    endtask
  
-@@ -2540,13 +2560,30 @@
+@@ -2635,13 +2655,30 @@
        reg_check(status_address(n), 32'h0002_0000, "slot stall, after MBIST");
    endtask
  
@@ -137,7 +137,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    task automatic case_stall_at_read(int stall_cycles);
      int g;
      int burst;
-@@ -2564,19 +2601,7 @@
+@@ -2659,19 +2696,7 @@
  
      g = 4;
      burst = stall_cycles + 2;
@@ -158,7 +158,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
  
      // The core performs a read at a clk edge that depends on the phase of
      // hclk, which drifts, so a pass can step over the wanted edge. Passes
-@@ -2613,10 +2638,8 @@
+@@ -2708,10 +2733,8 @@
          if (first[15:8] != 8'h01 || first[16] || first[7:0] < ENTRIES - STALL_SWEEP_ROOM
              || first[7:0] > ENTRIES - STALL_SWEEP_ROOM + burst)
            fail($sformatf("%s: TILE_STATUS 0x%08h", what, first));
@@ -170,7 +170,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
          if (!first[STATUS_ENQ_READY]) begin
            in_set_cycle++;
            if (first[STATUS_SLOT_STALL])
-@@ -2628,7 +2651,8 @@
+@@ -2723,7 +2746,8 @@
          // Room for the next burst, and the flag clear again
          set_deq(g, DEQ_HIGH, 100, edge_count + 1, burst);
          wait_cycles(20);
@@ -180,7 +180,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        end
      end
  
-@@ -2636,8 +2660,8 @@
+@@ -2731,8 +2755,8 @@
               stall_cycles, passes, in_set_cycle, old_seen, new_seen);
  
      // With one stall cycle the read that returns enq_ready low is performed
@@ -191,7 +191,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      if (stall_cycles == 1 && (in_set_cycle == 0 || new_seen != 0))
        fail($sformatf("stall sweep, 1-cycle stall: %0d reads in the set cycle, %0d of them returned the flag set",
                       in_set_cycle, new_seen));
-@@ -2698,7 +2722,9 @@
+@@ -2793,7 +2817,9 @@
      else if (r.data !== 32'h0006_0000)
        fail($sformatf("slot stall: first TILE_STATUS read after a register port reset returns 0x%08h, expected 0x00060000",
                       r.data));
@@ -202,7 +202,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    endtask
  
    task automatic run_slot_stall();
-@@ -2712,6 +2738,410 @@
+@@ -2807,6 +2833,410 @@
    endtask
  
    // ==========================================================================
@@ -613,7 +613,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2738,16 +3168,17 @@
+@@ -2833,16 +3263,17 @@
      $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, 2.0 * hclk_half_ns);
  
      case (test_name)

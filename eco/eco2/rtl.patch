@@ -63,7 +63,6 @@ diff -ru a/rtl/tsort.sv b/rtl/tsort.sv
        .slot_stall          (slot_stall[n]),
        .lane_idle           (lane_idle[n]),
        .slots_in_use        (slots_in_use[n]),
-Only in b/rtl: tsort.sv.orig
 diff -ru a/rtl/tsort_ahb_slave.sv b/rtl/tsort_ahb_slave.sv
 --- a/rtl/tsort_ahb_slave.sv
 +++ b/rtl/tsort_ahb_slave.sv
@@ -140,7 +139,6 @@ diff -ru a/rtl/tsort_lane.sv b/rtl/tsort_lane.sv
      .slot_stall           (slot_stall),
      .tile_valid           (tile_ins_valid),
      .bin_valid            (bin_valid),
-Only in b/rtl: tsort_lane.sv.orig
 diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
 --- a/rtl/tsort_regs.sv
 +++ b/rtl/tsort_regs.sv
@@ -153,7 +151,7 @@ diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
    input  logic [TILES-1:0]                 slot_stall,
    input  logic [TILES-1:0][KEY_BITS-1:0]   virtual_time,
    input  logic [TILES-1:0][COUNT_BITS-1:0] tile_count,
-@@ -121,10 +121,10 @@
+@@ -123,10 +123,10 @@
  
    assign write_refused = (write_tile_enable & mbist_busy) | (start_request & !start_allowed);
  
@@ -166,4 +164,3 @@ diff -ru a/rtl/tsort_regs.sv b/rtl/tsort_regs.sv
    end
  
    // --------------------------------------------------------------------------
-Only in b/rtl: tsort_regs.sv.orig
