@@ -64,6 +64,9 @@ export TOP_PLACE_KEEP_RESIZE     ?= 0
 export TOP_DERATE                ?= 0.05
 export TOP_SETUP_MARGIN          ?= 20
 export TOP_PORT_REPEATER         ?= BUFx12f_ASAP7_75t_L
+# One buffer a lane on the synchronized core reset's way to the port gates,
+# in a chain each way from the control region
+export TOP_RESET_GATE_BUFFER     ?= BUFx6f_ASAP7_75t_L
 # A spare group in every grid cell of at most 20 um that holds 20 cells or
 # more, in each lane, the control and the cells outside both, port buffers
 # and repeaters included, and in every sparser one that holds a cell beyond

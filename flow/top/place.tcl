@@ -291,6 +291,108 @@ foreach name [dict keys $held_nets] {
 }
 
 # ----------------------------------------------------------------------------
+# Port reset gates
+# ----------------------------------------------------------------------------
+# The synchronized core reset closes enq_ready and deq_valid through a gate
+# in each lane. Its net runs from the synchronizer in the control region to
+# sixteen gates along the spine, and buffered for slew alone it went back and
+# forth across the die (east, west, east again: 630 ps from the synchronizer
+# to enq_ready[0]'s gate in one build). Each lane's gates get a buffer of
+# their own, and the lane buffers form a chain each way from the control
+# region, nearest lane first. Buffers and the nets that they drive are held.
+
+# The port that a net reaches, through buffers only, or ""
+proc port_behind {net depth} {
+  foreach port [$net getBTerms] {
+    return [$port getName]
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [port_behind [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    if {$name ne ""} {
+      return $name
+    }
+  }
+  return ""
+}
+
+set reset_net [[[$block findInst u_reset.u_core_sync.u_bypass] findITerm Y] getNet]
+set gate_pins {}
+foreach term [$reset_net getITerms] {
+  if {![$term isInputSignal]} {
+    continue
+  }
+  set inst [$term getInst]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^(enq_ready|deq_valid)\[([0-9]+)\]$} [port_behind [$output getNet] 12] -> kind lane]} {
+    dict lappend gate_pins $lane "[$inst getName]/[[$term getMTerm] getName]"
+  }
+}
+if {[dict size $gate_pins] != 8 || [llength [concat {*}[dict values $gate_pins]]] != 16} {
+  error "port reset gates: [llength [concat {*}[dict values $gate_pins]]] gates in [dict size $gate_pins] lanes, not 16 in 8"
+}
+
+set control_box [lindex [[$block findRegion control] getBoundaries] 0]
+set control_middle [expr {([$control_box xMin] + [$control_box xMax]) / 2}]
+set west {}
+set east {}
+foreach lane [dict keys $gate_pins] {
+  set xs {}
+  set ys {}
+  foreach pin [dict get $gate_pins $lane] {
+    lassign [[$block findInst [file dirname $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set entry [list $lane $x $y [expr {abs($x - $control_middle)}]]
+  if {$x < $control_middle} {
+    lappend west $entry
+  } else {
+    lappend east $entry
+  }
+}
+
+# From the farthest lane inwards, so that each buffer takes the gates of its
+# lane and the buffer of the lane beyond it
+set reset_buffers {}
+set reset_nets {}
+foreach side [list $west $east] {
+  set beyond ""
+  foreach entry [lsort -real -decreasing -index 3 $side] {
+    lassign $entry lane x y
+    set loads [dict get $gate_pins $lane]
+    if {$beyond ne ""} {
+      lappend loads "[$beyond getName]/A"
+    }
+    set inst [insert_buffer -buffer_cell $::env(TOP_RESET_GATE_BUFFER) -load_pins [get_pins $loads] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name port_reset_buffer -net_name port_reset]
+    set beyond [$block findInst [get_full_name $inst]]
+    lappend reset_buffers $beyond
+    lappend reset_nets [[$beyond findITerm Y] getNet]
+  }
+}
+foreach inst $reset_buffers {
+  $inst setDoNotTouch 1
+}
+foreach net $reset_nets {
+  $net setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -320,6 +422,7 @@ place_legalize
 set top_flops [dict values [lsort -integer -stride 2 -index 0 $chain_lengths]]
 write_figures ports.txt [list \
   isolation_cells     [dict size $isolation_cells] \
+  port_reset_buffers  [llength $reset_buffers] \
   port_repeaters      [llength $repeaters] \
   held_wires          [dict size $held_nets]]
 write_figures scan.txt [list \
