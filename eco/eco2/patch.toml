@@ -59,44 +59,33 @@ pins = { D = "cell('bit18_hold_1')", CLK = "clock('u_ahb.wdata_q[0]')" }
 # ----------------------------------------------------------------------------
 # Clear of the eight groups: a write with bit 18 in place of a read
 # ----------------------------------------------------------------------------
-# The accepted write with bit 18 and the TILE_STATUS bank make the clear in
-# place of the accepted read. The new gate drives the base's clear net ahead
-# of its buffer tree, whose wires to the lanes run on M6 and M7 and stay as
-# they are. The base's gate is left dead, since its input of the accepted
-# read reaches it on M6.
-[[redrive]]
+# The base's clear is one gate of the accepted read, the TILE_STATUS bank and
+# ~word_q[3], whose net runs to the eight lanes' decodes partly on M6. Its
+# input of the accepted read takes the accepted write with bit 18 instead,
+# so that the clear's net and its wires stay as they are, and the accepted
+# read's net keeps its driver and its other loads.
+[[rewire]]
 function = "read_clear"
-by       = "clear18"
+input    = "accept & ~write"
+by       = "write18"
 
 [[cell]]
 name = "bit18_high"
 role = "inv"
-near = "clear18"
+near = "write18"
 pins = { A = "~bit18" }
 
 [[cell]]
 name = "accepted_write"
 role = "and"
-near = "clear18"
+near = "write18"
 pins = { A = "accept", B = "write" }
 
 [[cell]]
 name = "write18"
 role = "and"
-near = "clear18"
+near = "write18"
 pins = { A = "cell('accepted_write')", B = "bit18" }
-
-[[cell]]
-name = "status_bank"
-role = "and"
-near = "clear18"
-pins = { A = "status", B = "~q('u_ahb.word_q[3]')" }
-
-[[cell]]
-name = "clear18"
-role = "and"
-near = "clear18"
-pins = { A = "cell('write18')", B = "cell('status_bank')" }
 
 # ----------------------------------------------------------------------------
 # Writable: the TILE_STATUS words 16 to 23 too
