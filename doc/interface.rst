@@ -477,8 +477,10 @@ assert outside MBIST, refills, re-bins and binned or passed-out entries.
 synchronizer and a registered fan-out. The synchronizer's output falls at
 the assertion, with no clock edge, and closes ``enq_ready`` and
 ``deq_valid`` through a gate in each lane and stops the register block from
-taking or acknowledging an access. The rest of the core takes the reset
-from the fan-out at the second rising ``clk`` edge. The core logic leaves
+taking an access. The rest of the core takes the reset from the fan-out at
+the second rising ``clk`` edge, the register block's acknowledge included:
+an access that the core took before the assertion keeps its acknowledge
+until then, and the fabric side completes it (section 9.3). The core logic leaves
 reset at the third rising ``clk`` edge
 after the first edge at which ``rst_n`` is sampled high, so ``enq_ready`` can
 first be high after that edge. A core reset clears every entry, slot count,

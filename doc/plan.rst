@@ -162,8 +162,9 @@ two-flop synchronizer per domain. The core reset then reaches every lane, tile,
 register and the MBIST through one register stage, so all core logic leaves
 reset on the same edge. The synchronizer's output falls at the assertion,
 with no clock edge. Each lane's ``enq_ready`` and ``deq_valid`` pass
-through a gate on it, and the register block takes and acknowledges no
-access while it is low; ``ahb_hreadyout`` and ``ahb_hresp`` pass through
+through a gate on it, and the register block takes no access while it is
+low, while an acknowledge already given stays until the fan-out clears it;
+``ahb_hreadyout`` and ``ahb_hresp`` pass through
 gates that the synchronized register port reset holds at ready and OKAY. So
 no port takes a transfer after a reset is asserted, while every enable
 that a clock gate reads stays on the registered fan-out. Only valid and control registers are
@@ -407,6 +408,14 @@ cancels. The longest output path runs about 450 um from a lane to the east
 edge: clock to output (70 to 117 ps at SS), 450 um of repeated M6 (about
 190 ps) and the port driver (25 ps) give about 350 ps of the 655 ps left after
 the budget and the uncertainty. The memory pins need 50 ps of hold.
+
+``enq_ready`` and ``deq_valid`` also pass the reset gates of section 6.2,
+whose other input is the synchronized core reset from the control region.
+Each lane's two gates take it from a buffer of their own, and these buffers
+form a chain each way from the control region, nearest lane first, so that
+the farthest lane is four buffers away; the placement stage builds and holds
+the chain, since repair for slew alone buffered the net back and forth
+across the die.
 
 9.3 Tile boundary
 -----------------

@@ -390,7 +390,11 @@ Run                         Contents
 ``test=registers``          every register and error response, MBIST interlocks
 ``test=mbist``              MBIST passing, and failing on a stuck cell and a stuck mask bit
 ``test=resets``             each reset alone and both at minimum length, swept over a
-                            register transfer, in mid-traffic and with full arrays
+                            register transfer, in mid-traffic and with full arrays; a
+                            core reset half a ``clk`` cycle before, half a cycle after
+                            and a cycle and a half after the edge at which the core
+                            takes a ``TILE_ENABLE`` write (ERROR with no effect, OKAY,
+                            OKAY with the value on ``enq_ready``)
 ``test=slot_stall``         ``SLOT_STALL`` set by a full slot and held, not set
                             by a refill, a re-bin, a disabled tile or MBIST, cleared by a
                             read, a stall of one and two cycles swept against a read, and
