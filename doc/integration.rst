@@ -108,7 +108,9 @@ hrst_n   hclk    20 ns, with both clocks running    the second hclk edge after t
 The 20 ns are 16 clk and 8 hclk cycles. They cover both synchronizers, the
 registered fan-out of the core reset and the abort of a register handshake.
 While the core is in reset, from the assertion of ``rst_n`` on,
-``enq_ready`` and ``deq_valid`` are low and register accesses get ERROR.
+``enq_ready`` and ``deq_valid`` are low and register accesses get ERROR;
+an access that the core took before the assertion completes with OKAY
+(Interface Specification, section 9.3).
 While ``hrst_n`` is low, from its assertion on, ``ahb_hreadyout`` is high
 and ``ahb_hresp`` OKAY. In scan test, ``test_mode`` hands both raw resets
 past their synchronizers.

@@ -582,8 +582,12 @@ to about that size fits in metal. A change in each of a tile's 128 entries
 needs 128 cells of a kind per tile, far beyond the tile's 18 groups: such a
 change is a new base, not a metal-only change. ECO 2 took ten spares from
 four of the control region's groups on release 1.4's base (run
-release-1.4-2), and fourteen from four groups on release 1.5's (run
-release-1.5), where no net carried the accepted write or ~(a3 | a2).
+release-1.4-2), fourteen from four groups on release 1.5's (run
+release-1.5), where no net carried the accepted write or ~(a3 | a2), and
+twelve from four groups on release 1.6's (run release-1.6), where the
+group clear's net ran 3.5 um on M6 inside the control region, although the
+global router has no M6 track there, so that the clear gate's input of the
+accepted read takes the new term in place of a new driver of that net.
 
 A spare change keeps to M5 and below and holds every wire above, so a net
 that it loads or reroutes must have none there. The control region's own
