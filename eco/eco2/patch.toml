@@ -92,11 +92,12 @@ pins = { A = "cell('accepted_write')", B = "bit18" }
 # ----------------------------------------------------------------------------
 # The address error takes a write as an error only outside the writable
 # words and the TILE_STATUS words (haddr[7:5] = 010). Its gate's input of
-# ~writable takes the new term; the base's net of ~writable keeps its
-# driver, since the BIN_SHIFT write decode reads it too. haddr[5] and [7]
-# are taken from their ports, whose wires reach only the port buffers,
-# since their buffered wires run on M6 and M7; a spare buffer of each stands
-# between the port and the logic, as every port has one.
+# ~writable takes the new term. On release 1.6's base nothing else read the
+# net of ~writable, so its inverter is left in place with an open output.
+# haddr[5] and [7] are taken from their ports, whose wires reach only the
+# port buffers, since a port's buffered wires can run on M6 and M7 (those of
+# [7] on release 1.6's base, of both on release 1.5's); a spare buffer of
+# each stands between the port and the logic, as every port has one.
 [[rewire]]
 function = "address_error"
 input    = "~writable"
