@@ -440,3 +440,31 @@ clocks. A dash means that the run did not reach that figure.
        cells 72.515 mW full load (goal 72.637), 20.653 partial, 3.401 idle;
        ECO 2 in fourteen spares, 31 nets rerouted, M6 to M9 unchanged; flat
        setup +38.9 ps; stock-class markers 10,148 and 72,616; 69 minutes
+   * - ack-repair-1
+     - layout, base top and ECO 2 (flow); bench, gatesim and mutants at
+       every level
+     - -98.3 (first layout, reset gate to enq_ready[0]); +51.1 with the
+       lane buffer chain (top and ECO 2, flow)
+     - 0
+     - +6.1 / +5.5 (FF, flow)
+     - 0
+     - 0
+     - the acknowledge reset by the fan-out alone again: the locked bench
+       fails test=resets on release 1.5's RTL (ERROR half a clk cycle after
+       the take) and passes on the mend at every level; repair for slew had
+       routed the reset to the port gates back and forth across the die,
+       now a held buffer chain; ECO 2 rewires the clear gate's input (12
+       spares, 28 nets, M6 to M9 unchanged)
+   * - release-1.6
+     - sign-off, tile, base top and ECO 2
+     - +61.8 / +56.0 / +56.0
+     - 0
+     - +6.3 / +5.3 / +5.3 (FF)
+     - 0
+     - 0
+     - one clean make signoff of e0a7d18: SIGNOFF PASS at all three, every
+       own check passed; an access taken before a core reset completes
+       with OKAY at every level; standard cells 72.587 mW full load (goal
+       72.637), 20.655 partial, 3.370 idle; ECO 2 in twelve spares, 28 nets
+       rerouted, M6 to M9 unchanged; flat setup +56.0 ps; stock-class
+       markers 10,148 and 72,516; 64 minutes
