@@ -33,6 +33,10 @@ utilization, IR drop and hold, and the nets rerouted against the held
 layers. It found the ECO equivalent to the patched RTL (its own proof of
 both ECO builds), M6 to M9 unchanged, every new path met and the set winning
 over a clear; the rows record what it could show.
+R53 to R55 come from release 1.6's repair of the acknowledge (run
+ack-repair-1): the fault that the bench found in release 1.5, a weakness
+found by working the mend's timing through the fabric's synchronizer, and
+the layout's path from the reset synchronizer to the port gates.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -524,3 +528,35 @@ The findings and their fixes are listed below.
      - low
      - None; the ECO's comparison and sign-off equiv judge their function.
      - Sign-off equiv of ECO 2.
+   * - R53
+     - A core reset in the ``clk`` cycle after the core takes an access
+       cleared the acknowledge one edge later, on the synchronized reset;
+       the fabric missed the pulse and answered ERROR for a performed
+       write (release 1.5).
+     - high
+     - The acknowledge is reset by the registered fan-out alone, so it
+       stays until the second ``clk`` edge after the assertion; ``accept``
+       still reads the synchronized reset (Interface Specification,
+       sections 9.1 and 9.3).
+     - ``test=resets``: a core reset half a cycle before, half after and a
+       cycle and a half after the edge that takes a ``TILE_ENABLE`` write,
+       on the RTL and the netlists of every level.
+   * - R54
+     - After the mend, the acknowledge of an access taken in the last
+       ``clk`` cycle before a core reset lasts two ``clk`` cycles, one
+       ``hclk`` period. An ``hclk`` edge in a flop's window at both its
+       rise and its fall, or a longer ``hclk`` cycle, can miss it, and the
+       fabric answers ERROR for a performed access.
+     - low
+     - None; release 1.4 behaved the same. Listed as open in the README.
+     - Not tested: the bench runs ``hclk`` at exactly 2.5 ns in zero-delay
+       RTL and netlists.
+   * - R55
+     - The synchronized core reset reaches sixteen port gates spread along
+       the spine; repair for slew buffered it back and forth across the
+       die, and the layout missed setup by 98.3 ps at ``enq_ready[0]``.
+     - medium
+     - The placement gives each lane's gates a buffer of their own in a
+       held chain each way from the control region (plan, section 9.2).
+     - The layout's timing reports and the top's functional read-back of
+       the hand-off views, which time that arc with no exception.
