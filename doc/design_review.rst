@@ -557,6 +557,7 @@ The findings and their fixes are listed below.
        die, and the layout missed setup by 98.3 ps at ``enq_ready[0]``.
      - medium
      - The placement gives each lane's gates a buffer of their own in a
-       held chain each way from the control region (plan, section 9.2).
+       held chain each way from the control region (Jolieta-TSORT
+       Specification, section 9.2).
      - The layout's timing reports and the top's functional read-back of
        the hand-off views, which time that arc with no exception.
