@@ -295,11 +295,10 @@ foreach name [dict keys $held_nets] {
 # ----------------------------------------------------------------------------
 # The synchronized core reset closes enq_ready and deq_valid through a gate
 # in each lane. Its net runs from the synchronizer in the control region to
-# sixteen gates along the spine, and buffered for slew alone it went back and
-# forth across the die (east, west, east again: 630 ps from the synchronizer
-# to enq_ready[0]'s gate in one build). Each lane's gates get a buffer of
-# their own, and the lane buffers form a chain each way from the control
-# region, nearest lane first. Buffers and the nets that they drive are held.
+# sixteen gates along the spine, where buffering for slew alone can take it
+# back and forth across the die. Each lane's gates get a buffer of their own,
+# and the lane buffers form a chain each way from the control region,
+# nearest lane first. Buffers and the nets that they drive are held.
 
 # The port that a net reaches, through buffers only, or ""
 proc port_behind {net depth} {
