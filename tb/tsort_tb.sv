@@ -50,10 +50,20 @@ module tsort_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // hclk runs 0.16% slower than 2.5 ns, so its phase drifts across clk
+  // hclk runs 0.16% slower than 2.5 ns, so its phase drifts across clk. A
+  // test can stretch one low phase by hclk_stretch_ns, with the bus idle, to
+  // set the phase of the edges that follow.
+  real hclk_stretch_ns = 0.0;
+
   initial begin
     #0.37;
-    forever #(hclk_half_ns) hclk = ~hclk;
+    forever begin
+      #(hclk_half_ns) hclk = ~hclk;
+      if (!hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -2258,7 +2268,11 @@ module tsort_tb;
 
   // Offset from a falling hclk edge to the clk edge at which the core takes
   // a TILE_ENABLE write started after it, with the handshake idle, from the
-  // edge that loads the value into enq_ready; -1 if the value never shows
+  // edge that loads the value into enq_ready; -1 if the value never shows.
+  // With hclk at a ratio to clk that repeats after hclk_phase_cycles
+  // cycles, every start is at the same phase.
+  int hclk_phase_cycles = 1;
+
   task automatic write_take_offset(logic [TILES-1:0] value, output real offset_ns);
     ahb_response_t r;
     real start;
@@ -2269,6 +2283,8 @@ module tsort_tb;
     pattern_now = 1'b0;
     offset_ns = -1.0;
     @(negedge hclk);
+    while (hclk_edges % hclk_phase_cycles != 0)
+      @(negedge hclk);
     start = $realtime;
     fork
       ahb_transfer(1'b1, ADDRESS_TILE_ENABLE, 32'(value), r);
@@ -2293,17 +2309,20 @@ module tsort_tb;
   // cycle later it completes with OKAY and shows. The edge is measured on
   // an undisturbed copy of the write before and after each trial, and a
   // trial is judged only where both copies find the same edge (hclk drifts
-  // by a few ps a cycle between them).
-  task automatic reset_core_after_take();
+  // by a few ps a cycle between them). With a slower hclk the reset is held
+  // for nine of its cycles and released between edges of both clocks.
+  task automatic reset_core_after_take(int trials = 8, real hclk_ns = 0.0);
     ahb_response_t r[3];
     int shown[3];
     real before_ns;
     real after_ns;
     real reset_at;
+    real hold_ns;
     int judged;
 
+    hold_ns = hclk_ns > 0.0 && 9.0 * hclk_ns > RESET_MINIMUM_NS ? 9.0 * hclk_ns : RESET_MINIMUM_NS;
     judged = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < trials; trial++) begin
       write_take_offset(8'h69, before_ns);
       for (int place = 0; place < 3; place++) begin
         wait_cycles(16);
@@ -2312,41 +2331,87 @@ module tsort_tb;
         pattern_now = 1'b0;
         reset_at = before_ns + (real'(place) - 0.5) * clk_period_ns;
         @(negedge hclk);
+        while (hclk_edges % hclk_phase_cycles != 0)
+          @(negedge hclk);
         fork
           ahb_transfer(1'b1, ADDRESS_TILE_ENABLE, 32'h69, r[place]);
           begin
             if (before_ns >= 0.0) begin
               #(reset_at);
               rst_n = 1'b0;
-              #(clear_of_edges($realtime + RESET_MINIMUM_NS) - $realtime);
+              if (hclk_ns > 0.0) begin
+                #(hold_ns);
+                @(negedge hclk);
+                @(negedge clk);
+              end else
+                #(clear_of_edges($realtime + RESET_MINIMUM_NS) - $realtime);
               rst_n = 1'b1;
             end
           end
         join
         wait_out_of_reset();
+        if (hclk_ns > 0.0)
+          repeat (4) @(posedge hclk);
         wait_cycles(8);
         shown[place] = pattern_entries;
       end
       write_take_offset(8'h69, after_ns);
-      $display("core reset against the edge that takes a TILE_ENABLE write (%0.3f ns, then %0.3f ns): %s %0d, %s %0d, %s %0d",
-               before_ns, after_ns, r[0].error ? "ERROR" : "OKAY", shown[0], r[1].error ? "ERROR" : "OKAY", shown[1],
-               r[2].error ? "ERROR" : "OKAY", shown[2]);
+      $display("core reset against the edge that takes a TILE_ENABLE write, hclk %0.3f ns (%0.3f ns, then %0.3f ns): %s %0d, %s %0d, %s %0d",
+               2.0 * hclk_half_ns, before_ns, after_ns, r[0].error ? "ERROR" : "OKAY", shown[0], r[1].error ? "ERROR" : "OKAY",
+               shown[1], r[2].error ? "ERROR" : "OKAY", shown[2]);
       if (before_ns >= 0.0 && after_ns >= 0.0 && after_ns - before_ns < 0.5 * clk_period_ns
           && before_ns - after_ns < 0.5 * clk_period_ns) begin
         judged++;
         if (!r[0].error || shown[0] != 0)
-          fail($sformatf("core reset half a clk cycle before the core took a TILE_ENABLE write: %s, shown %0d time(s)",
-                         r[0].error ? "ERROR" : "OKAY", shown[0]));
+          fail($sformatf("hclk %0.3f ns: core reset half a clk cycle before the core took a TILE_ENABLE write: %s, shown %0d time(s)",
+                         2.0 * hclk_half_ns, r[0].error ? "ERROR" : "OKAY", shown[0]));
         if (r[1].error)
-          fail("core reset half a clk cycle after the core took a TILE_ENABLE write: ERROR");
+          fail($sformatf("hclk %0.3f ns: core reset half a clk cycle after the core took a TILE_ENABLE write: ERROR",
+                         2.0 * hclk_half_ns));
         if (r[2].error || shown[2] != 1)
-          fail($sformatf("core reset a clk cycle and a half after the core took a TILE_ENABLE write: %s, shown %0d time(s)",
-                         r[2].error ? "ERROR" : "OKAY", shown[2]));
+          fail($sformatf("hclk %0.3f ns: core reset a clk cycle and a half after the core took a TILE_ENABLE write: %s, shown %0d time(s)",
+                         2.0 * hclk_half_ns, r[2].error ? "ERROR" : "OKAY", shown[2]));
       end
       wait_cycles(random_range(1, 40));
     end
-    if (judged < 4)
-      fail($sformatf("core reset against a taken write: only %0d of 8 trials had a stable edge", judged));
+    if (judged < trials / 2)
+      fail($sformatf("core reset against a taken write, hclk %0.3f ns: only %0d of %0d trials had a stable edge", 2.0 * hclk_half_ns,
+                     judged, trials));
+  endtask
+
+  // The same with hclk slower than 400 MHz, which the integration notes
+  // allow: the fabric must still see the acknowledge of a write that the
+  // core took before the reset. hclk changes period with the bus idle, and
+  // a stretched low phase puts its rising edges at a random phase to clk.
+  task automatic reset_core_after_take_slow_hclk();
+    real periods[3];
+    int phase_cycles[3];
+    real fall_ns;
+    real rise_ns;
+    real clk_offset;
+
+    periods = '{3.126, 6.251, 10.001};
+    phase_cycles = '{2, 1, 1};
+    foreach (periods[i]) begin
+      wait_cycles(16);
+      @(posedge hclk);
+      fall_ns = $realtime + hclk_half_ns;
+      hclk_half_ns = periods[i] / 2.0;
+      hclk_phase_cycles = phase_cycles[i];
+      // First rising edge at 0.15 to 1.1 ns after a rising clk edge
+      clk_offset = 0.15 + real'(random_below(950)) / 1000.0;
+      rise_ns = fall_ns + hclk_half_ns;
+      rise_ns = clk_period_ns / 2.0 + clk_offset
+                + clk_period_ns * $ceil((rise_ns - clk_period_ns / 2.0 - clk_offset) / clk_period_ns);
+      hclk_stretch_ns = rise_ns - fall_ns - hclk_half_ns;
+      repeat (4) @(posedge hclk);
+      reset_core_after_take(4, periods[i]);
+    end
+    wait_cycles(16);
+    @(posedge hclk);
+    hclk_half_ns = 1.252;
+    hclk_phase_cycles = 1;
+    repeat (4) @(posedge hclk);
   endtask
 
   // Core reset with every array full, no insertion or pop pending, and binned
@@ -2451,6 +2516,9 @@ module tsort_tb;
     reset_sweep(0, cycles);
     reset_sweep(1, cycles);
     reset_sweep(2, cycles);
+
+    // Last, since clear_of_edges takes hclk's phase from the start
+    reset_core_after_take_slow_hclk();
   endtask
 
   // ==========================================================================
