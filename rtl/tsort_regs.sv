@@ -64,13 +64,13 @@ module tsort_regs
   logic armed;
   logic accept;
 
-  // Resets high, so that a request still raised from before a core reset is
-  // never taken: the core must see req low first.
-  tsort_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_req_sync (
+  // Not reset by the core reset, so that the core sees the request fall
+  // while the reset holds an acknowledge (below). A request still raised
+  // from before a core reset is never taken: armed clears in reset, and
+  // the core must see req low first.
+  tsort_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_seen)
   );
@@ -84,14 +84,14 @@ module tsort_regs
 
   // The synchronized core reset falls at the assertion of the core reset,
   // a clock edge ahead of rst_n, its registered fan-out: from then on no
-  // access is taken. An acknowledge given before the assertion stays until
-  // rst_n clears it at the second clk edge, so that the fabric sees it and
-  // completes the access.
+  // access is taken. An acknowledge given before the assertion stays
+  // through the reset until the core sees req low, so that the fabric sees
+  // it at any hclk period and completes the access.
   assign accept = armed & core_rst_n_sync & req_seen & !ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ack <= 1'b0;
+      ack <= ack & req_seen;
     else if (accept)
       ack <= 1'b1;
     else if (!req_seen)
