@@ -37,6 +37,8 @@ R53 to R55 come from release 1.6's repair of the acknowledge (run
 ack-repair-1): the fault that the bench found in release 1.5, a weakness
 found by working the mend's timing through the fabric's synchronizer, and
 the layout's path from the reset synchronizer to the port gates.
+R54 was mended in release 1.7 (run ack-repair-2), and R56 is a weakness
+found by working that mend through power-on.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on), as listed in
@@ -534,23 +536,27 @@ The findings and their fixes are listed below.
        the fabric missed the pulse and answered ERROR for a performed
        write (release 1.5).
      - high
-     - The acknowledge is reset by the registered fan-out alone, so it
-       stays until the second ``clk`` edge after the assertion; ``accept``
-       still reads the synchronized reset (Interface Specification,
-       sections 9.1 and 9.3).
+     - ``accept`` reads the synchronized reset, and the acknowledge stays
+       through the reset until the core sees the request fall (R54;
+       Interface Specification, sections 9.1 and 9.3).
      - ``test=resets``: a core reset half a cycle before, half after and a
        cycle and a half after the edge that takes a ``TILE_ENABLE`` write,
        on the RTL and the netlists of every level.
    * - R54
-     - After the mend, the acknowledge of an access taken in the last
+     - After release 1.6's mend, the acknowledge of an access taken in the last
        ``clk`` cycle before a core reset lasts two ``clk`` cycles, one
        ``hclk`` period. An ``hclk`` edge in a flop's window at both its
        rise and its fall, or a longer ``hclk`` cycle, can miss it, and the
        fabric answers ERROR for a performed access.
-     - low
-     - None; release 1.4 behaved the same. Listed as open in the README.
-     - Not tested: the bench runs ``hclk`` at exactly 2.5 ns in zero-delay
-       RTL and netlists.
+     - high
+     - The request synchronizer is not reset by the core reset, and the
+       acknowledge is cleared in reset only once the core sees the
+       request fall, so the fabric sees it at any ``hclk`` period
+       (Interface Specification, section 9.1). ``armed`` still clears in
+       reset, so a request raised before the reset is never taken.
+     - ``test=resets``: the same three resets with ``hclk`` at 3.126,
+       6.251 and 10.001 ns at a random phase to ``clk``, on the RTL and
+       the netlists of every level; it failed on release 1.6's RTL.
    * - R55
      - The synchronized core reset reaches sixteen port gates spread along
        the spine; repair for slew buffered it back and forth across the
@@ -561,3 +567,15 @@ The findings and their fixes are listed below.
        Specification, section 9.2).
      - The layout's timing reports and the top's functional read-back of
        the hand-off views, which time that arc with no exception.
+   * - R56
+     - The request synchronizer has no reset any more: at power-on its
+       flops, and so the acknowledge, are unknown until the request, held
+       low by the register port reset, has passed through them. A power-on
+       with ``hrst_n`` high or ``clk`` stopped would leave them unknown.
+     - low
+     - None in the logic; the Integration Notes' start-up holds both
+       resets low for their minimum with both clocks running, which takes
+       the request through both flops (Integration Notes, section 3.3).
+     - The four-state reset check of the top's final netlist, which holds
+       both resets with both clocks running and reads every control
+       output in and after reset.

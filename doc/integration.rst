@@ -363,8 +363,11 @@ register port reset reaches ``ahb_hreadyout`` and ``ahb_hresp`` through
 their reset gates, and the shift-mode constraints hold both resets high. Shift runs both
 clocks at 100 MHz. Chain ``m`` (0 to 63) runs through chain ``m mod 8`` of
 tile ``m / 8`` and through core flops of the top, and chain 64 holds the
-``hclk`` flops. No chain mixes clocks or exceeds 1,024 flops. The
-synchronizer stages are not scanned, and ``test_mode`` bypasses them.
+``hclk`` flops. No chain mixes clocks or exceeds 1,024 flops. The stages
+of the reset synchronizers and of the acknowledge and core-alive
+synchronizers are not scanned, and ``test_mode`` bypasses the reset
+synchronizers; the request synchronizer, which has no reset, is on a core
+chain.
 ``make scan-table`` generates the table below from the scan check and the
 final layout.
 

@@ -478,9 +478,10 @@ synchronizer and a registered fan-out. The synchronizer's output falls at
 the assertion, with no clock edge, and closes ``enq_ready`` and
 ``deq_valid`` through a gate in each lane and stops the register block from
 taking an access. The rest of the core takes the reset from the fan-out at
-the second rising ``clk`` edge, the register block's acknowledge included:
-an access that the core took before the assertion keeps its acknowledge
-until then, and the fabric side completes it (section 9.3). The core logic leaves
+the second rising ``clk`` edge. An access that the core took before the
+assertion keeps its acknowledge through the reset until the core sees the
+request fall, at any ``hclk`` period, and the fabric side completes it
+(section 9.3). The core logic leaves
 reset at the third rising ``clk`` edge
 after the first edge at which ``rst_n`` is sampled high, so ``enq_ready`` can
 first be high after that edge. A core reset clears every entry, slot count,

@@ -163,7 +163,8 @@ register and the MBIST through one register stage, so all core logic leaves
 reset on the same edge. The synchronizer's output falls at the assertion,
 with no clock edge. Each lane's ``enq_ready`` and ``deq_valid`` pass
 through a gate on it, and the register block takes no access while it is
-low, while an acknowledge already given stays until the fan-out clears it;
+low, while an acknowledge already given stays until the core sees the
+request fall;
 ``ahb_hreadyout`` and ``ahb_hresp`` pass through
 gates that the synchronized register port reset holds at ready and OKAY. So
 no port takes a transfer after a reset is asserted, while every enable
@@ -487,8 +488,10 @@ goals of 87.9 mW at full load and 4.3 mW idle (run power-analysis-1).
 11. Test
 ========
 
-Every flop is a scan flop except the synchronizer stages, which ``test_mode``
-bypasses, and the spare flops (section 13.4). Each tile has eight chains. The
+Every flop is a scan flop except the stages of the synchronizers with an
+asynchronous reset or set (``test_mode`` bypasses the reset synchronizers)
+and the spare flops (section 13.4). The request synchronizer of the register
+handshake has no reset, and its two stages are on a core chain. Each tile has eight chains. The
 top has 65 chains: chain m (0 to 63) runs through chain m mod 8 of tile m / 8
 and through core flops of the top, and chain 64 holds the ``hclk`` flops. No
 chain mixes clocks or exceeds 1,024 flops. Every clock gate is an ICG cell

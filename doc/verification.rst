@@ -394,7 +394,9 @@ Run                         Contents
                             core reset half a ``clk`` cycle before, half a cycle after
                             and a cycle and a half after the edge at which the core
                             takes a ``TILE_ENABLE`` write (ERROR with no effect, OKAY,
-                            OKAY with the value on ``enq_ready``)
+                            OKAY with the value on ``enq_ready``), with ``hclk`` at
+                            2.504 ns and then at 3.126, 6.251 and 10.001 ns, each
+                            started at a random phase to ``clk``
 ``test=slot_stall``         ``SLOT_STALL`` set by a full slot and held, not set
                             by a refill, a re-bin, a disabled tile or MBIST, cleared by a
                             read, a stall of one and two cycles swept against a read, and

@@ -89,9 +89,10 @@ set_output_delay {*}$fabric_outside -min    0 [get_ports {scan_out[64]}]
 # ----------------------------------------------------------------------------
 # Register port crossings
 # ----------------------------------------------------------------------------
-# The synchronizer flops are not scanned, so the request, acknowledge and
-# core-alive levels still cross between the two clocks while the chains
-# shift. The clocks come from separate tester channels; one core shift
+# The acknowledge and core-alive synchronizers are not scanned, so those
+# levels still cross between the two clocks while the chains shift; the
+# request synchronizer is scanned, and its first stage still reads the
+# request. The clocks come from separate tester channels; one core shift
 # period bounds each crossing and hold is not checked across them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
