@@ -1,7 +1,7 @@
 diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
 --- a/tb/tsort_tb.sv
 +++ b/tb/tsort_tb.sv
-@@ -798,19 +798,22 @@
+@@ -808,19 +808,22 @@
    endtask
  
    // SLOT_STALL can be set only by a cycle with enq_ready low, which the
@@ -30,7 +30,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    task automatic reg_expect_error(bit write, logic [11:0] address, logic [31:0] value, string what,
                                    logic [2:0] size = 3'd2);
      ahb_response_t r;
-@@ -1189,7 +1192,8 @@
+@@ -1199,7 +1202,8 @@
        value[STATUS_SLOT_STALL] = 1'b0;
        if (value !== 32'h0002_0000)
          fail($sformatf("random: TILE_STATUS %0d of a drained group reads 0x%08h", g, value));
@@ -40,7 +40,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        reg_read(ADDRESS_REFILL_COUNT + 12'(4 * g), value, "REFILL_COUNT");
        $display("random group %0d: %0d entries, %0d refills, model %0d refills %0d rotations %0d jumps %0d re-bins %0d re-bases %0d push-outs %0d diverted %0d binned, %0d cycles enq_ready low, %0d tags outside the span skipped",
                 g, board[g].enqueued, value, model[g].refills, model[g].rotations, model[g].jumps, model[g].rebins,
-@@ -1773,7 +1777,6 @@
+@@ -1783,7 +1787,6 @@
      // Read-only registers refuse writes and keep their values
      read_only = '{ADDRESS_ID, ADDRESS_MBIST_STATUS};
      for (int g = 0; g < TILES; g++) begin
@@ -48,7 +48,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        read_only.push_back(ADDRESS_VIRTUAL_TIME + 12'(4 * g));
        read_only.push_back(ADDRESS_ENQ_COUNT + 12'(4 * g));
        read_only.push_back(ADDRESS_DEQ_COUNT + 12'(4 * g));
-@@ -1784,6 +1787,18 @@
+@@ -1794,6 +1797,18 @@
      reg_check(ADDRESS_ID, ID_VALUE, "ID after a refused write");
      reg_check(ADDRESS_ENQ_COUNT, 0, "ENQ_COUNT after a refused write");
  
@@ -67,7 +67,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      // Unmapped, misaligned and non-word transfers
      unmapped = '{12'h014, 12'h018, 12'h03C, 12'h0E0, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
-@@ -2502,7 +2517,8 @@
+@@ -2570,7 +2585,8 @@
        fail($sformatf("slot stall: group %0d enq_ready high with slot %0d full", g, slot));
    endtask
  
@@ -77,7 +77,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    task automatic case_stall_sticky();
      int g;
      int slots[$];
-@@ -2517,9 +2533,11 @@
+@@ -2585,9 +2601,11 @@
        what = $sformatf("slot stall, slot %0d full", slots[i]);
        fill_slot(g, slots[i], full_status);
  
@@ -90,7 +90,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        drain(g, 3000, what);
        if (enq_ready[g] !== 1'b1)
          fail($sformatf("%s: enq_ready low after the group drained", what));
-@@ -2528,7 +2546,9 @@
+@@ -2596,7 +2614,9 @@
        reg_check(ADDRESS_ENQ_COUNT + 12'(4 * g), 32'(enq_since_reset[g]), {what, ", ENQ_COUNT"});
        reg_read(ADDRESS_VIRTUAL_TIME + 12'(4 * g), value, {what, ", VIRTUAL_TIME"});
        reg_check(status_address(g), 32'h0006_0000, {what, ", after the stall ended"});
@@ -101,7 +101,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      end
    endtask
  
-@@ -2635,13 +2655,30 @@
+@@ -2703,13 +2723,30 @@
        reg_check(status_address(n), 32'h0002_0000, "slot stall, after MBIST");
    endtask
  
@@ -137,7 +137,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    task automatic case_stall_at_read(int stall_cycles);
      int g;
      int burst;
-@@ -2659,19 +2696,7 @@
+@@ -2727,19 +2764,7 @@
  
      g = 4;
      burst = stall_cycles + 2;
@@ -158,7 +158,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
  
      // The core performs a read at a clk edge that depends on the phase of
      // hclk, which drifts, so a pass can step over the wanted edge. Passes
-@@ -2708,10 +2733,8 @@
+@@ -2776,10 +2801,8 @@
          if (first[15:8] != 8'h01 || first[16] || first[7:0] < ENTRIES - STALL_SWEEP_ROOM
              || first[7:0] > ENTRIES - STALL_SWEEP_ROOM + burst)
            fail($sformatf("%s: TILE_STATUS 0x%08h", what, first));
@@ -170,7 +170,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
          if (!first[STATUS_ENQ_READY]) begin
            in_set_cycle++;
            if (first[STATUS_SLOT_STALL])
-@@ -2723,7 +2746,8 @@
+@@ -2791,7 +2814,8 @@
          // Room for the next burst, and the flag clear again
          set_deq(g, DEQ_HIGH, 100, edge_count + 1, burst);
          wait_cycles(20);
@@ -180,7 +180,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
        end
      end
  
-@@ -2731,8 +2755,8 @@
+@@ -2799,8 +2823,8 @@
               stall_cycles, passes, in_set_cycle, old_seen, new_seen);
  
      // With one stall cycle the read that returns enq_ready low is performed
@@ -191,7 +191,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
      if (stall_cycles == 1 && (in_set_cycle == 0 || new_seen != 0))
        fail($sformatf("stall sweep, 1-cycle stall: %0d reads in the set cycle, %0d of them returned the flag set",
                       in_set_cycle, new_seen));
-@@ -2793,7 +2817,9 @@
+@@ -2861,7 +2885,9 @@
      else if (r.data !== 32'h0006_0000)
        fail($sformatf("slot stall: first TILE_STATUS read after a register port reset returns 0x%08h, expected 0x00060000",
                       r.data));
@@ -202,7 +202,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    endtask
  
    task automatic run_slot_stall();
-@@ -2807,6 +2833,410 @@
+@@ -2875,6 +2901,410 @@
    endtask
  
    // ==========================================================================
@@ -613,7 +613,7 @@ diff -ru a/tb/tsort_tb.sv b/tb/tsort_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2833,16 +3263,17 @@
+@@ -2901,16 +3331,17 @@
      $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, 2.0 * hclk_half_ns);
  
      case (test_name)
