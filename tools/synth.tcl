@@ -47,8 +47,8 @@ foreach view $views {
 # ----------------------------------------------------------------------------
 # Every flop must have a scan twin (SDFH) for the swap in layout, so DFFHQx4,
 # the falling-edge flops and the latches are barred. The flop with
-# asynchronous set and clear stays for the synchronizers, which are not
-# scanned.
+# asynchronous set and clear stays for the synchronizers with a reset, which
+# are not scanned.
 set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
