@@ -19,7 +19,7 @@ gds   = "build/tsort_eco2/layout/final.gds"
 start  = "build/tsort/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_control_g2_ff_0"]
+except = ["spare_control_g2_ff_1"]
 reason = "the spare flop that holds bit 18 of a write joins the clock tree at the leaf of wdata_q's clock gate"
 
 # ----------------------------------------------------------------------------
@@ -60,7 +60,7 @@ max    = 105.0
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_control_g2_ff_0"]
+from   = ["spare_control_g2_ff_1"]
 reason = "bit 18 of the request word (the spare flop that holds it), loaded with wdata_q at the hclk edge that raises the request and held until the acknowledge is seen; set_max_delay 1250 bounds its path into the core, and the core takes it only once its two-flop synchronizer has seen the request, at least two clk edges later"
 
 # ----------------------------------------------------------------------------
