@@ -77,6 +77,50 @@ proc spare_leg {point boxes} {
   return $best
 }
 
+# One group: a tie cell and the listed cells, every signal and clock input
+# on the tie's net, in one row centred at x y (legalization spreads it), held
+# and added to the region's placement group if it has one. Returns the cells.
+proc spare_group_create {prefix x y tie_master cell_list group} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  [$tie findITerm L] connect $low
+  set placed [list $tie]
+  set roles {}
+  foreach entry $cell_list {
+    lassign [split $entry :] role master_name
+    dict incr roles $role
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare cell $master_name is not in the kit"
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_${role}_[expr {[dict get $roles $role] - 1}]]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        [$inst findITerm [$mterm getName]] connect $low
+      }
+    }
+    lappend placed $inst
+  }
+
+  set width 0
+  foreach inst $placed {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set left [expr {$x - $width / 2}]
+  foreach inst $placed {
+    $inst setLocation $left $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    incr left [[$inst getMaster] getWidth]
+  }
+  $low setDoNotTouch 1
+  return $placed
+}
+
 # Groups on a grid over each region, of equal cells no larger than the given
 # pitch: one at the centroid of every grid cell that holds at least
 # min_cells of the region's cells, and one at the centroid of every sparser
@@ -191,45 +235,11 @@ proc place_spares {open_name pitch_um min_cells reach_um cell_list} {
       }
 
       set prefix spare_${region}_g${index}
-      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-      set low [odb::dbNet_create $block ${prefix}_low]
-      [$tie findITerm L] connect $low
-      set placed [list $tie]
-      set roles {}
-      foreach entry $cell_list {
-        lassign [split $entry :] role master_name
-        dict incr roles $role
-        set master [[ord::get_db] findMaster $master_name]
-        if {$master eq "NULL"} {
-          error "spare cell $master_name is not in the kit"
-        }
-        set inst [odb::dbInst_create $block $master ${prefix}_${role}_[expr {[dict get $roles $role] - 1}]]
-        foreach mterm [$master getMTerms] {
-          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-            [$inst findITerm [$mterm getName]] connect $low
-          }
-        }
-        lappend placed $inst
-      }
-
-      # One row at the centroid; legalization spreads it
-      set width 0
+      set placed [spare_group_create $prefix $x $y $tie_master $cell_list $group]
       foreach inst $placed {
-        incr width [[$inst getMaster] getWidth]
-      }
-      set left [expr {$x - $width / 2}]
-      foreach inst $placed {
-        $inst setLocation $left $y
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
-        if {$group ne "NULL"} {
-          $group addInst $inst
-        }
-        incr left [[$inst getMaster] getWidth]
         set total_area [expr {$total_area + [to_microns [[$inst getMaster] getWidth]] * \
           [to_microns [[$inst getMaster] getHeight]]}]
       }
-      $low setDoNotTouch 1
 
       lappend rows [list $prefix $region [format %.3f [to_microns $x]] [format %.3f [to_microns $y]] \
         [llength $points] [expr {$clock eq "" ? "-" : $clock}] [llength $placed]]
@@ -259,4 +269,141 @@ proc place_spares {open_name pitch_um min_cells reach_um cell_list} {
     spare_groups     $total_groups \
     spare_cells      $total_cells \
     spare_area_um2   [format %.3f $total_area]] $figures]
+}
+
+# ----------------------------------------------------------------------------
+# Top-up after repair
+# ----------------------------------------------------------------------------
+# Repair after placement adds cells and moves buffers, some tens of um, after
+# the groups were made. Every logic cell of a region must still lie within
+# reach_um (less 2 um for legalization) of one of its region's groups, along
+# the routing axes to the group's farthest cell, as the spare check measures
+# it. On the same grid as placement, each grid cell that holds a cell beyond
+# that gets a group at the centroid of those cells, in order, each new group
+# counting for the next. New groups continue each region's numbering and are
+# added to spares.csv, whose rows of groups that the layout no longer holds
+# are dropped.
+proc top_up_spares {open_name pitch_um reach_um cell_list} {
+  set block [ord::get_db_block]
+  set pitch [to_dbu $pitch_um]
+  set reach [to_dbu [expr {$reach_um - 2.0}]]
+  set tie_master [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
+  set group_width [$tie_master getWidth]
+  foreach entry $cell_list {
+    incr group_width [[[ord::get_db] findMaster [lindex [split $entry :] 1]] getWidth]
+  }
+
+  # Existing groups: the box of their cells' centres, by region
+  set spare_points {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_(.+)_g([0-9]+))_} [$inst getName] -> prefix region index]} {
+      dict lappend spare_points [list $region $index] [inst_centre $inst]
+    }
+  }
+  set boxes {}
+  set next_index {}
+  dict for {key points} $spare_points {
+    lassign $key region index
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    dict lappend boxes $region [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+                                     [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    if {![dict exists $next_index $region] || [dict get $next_index $region] <= $index} {
+      dict set next_index $region [expr {$index + 1}]
+    }
+  }
+
+  set rows {}
+  set added_groups 0
+  set added_cells 0
+  dict for {region members} [spare_regions $open_name] {
+    set region_boxes [expr {[dict exists $boxes $region] ? [dict get $boxes $region] : {}}]
+    set index [expr {[dict exists $next_index $region] ? [dict get $next_index $region] : 0}]
+    set x_min 1e12
+    set y_min 1e12
+    set x_max -1e12
+    set y_max -1e12
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set columns [expr {max(1, int(ceil(($x_max - $x_min) / double($pitch))))}]
+    set rows_of_grid [expr {max(1, int(ceil(($y_max - $y_min) / double($pitch))))}]
+    set step_x [expr {max(1.0, ($x_max - $x_min) / double($columns))}]
+    set step_y [expr {max(1.0, ($y_max - $y_min) / double($rows_of_grid))}]
+    set cells {}
+    set clock_counts {}
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set key [expr {min($columns - 1, int(($x - $x_min) / $step_x))}],[expr {min($rows_of_grid - 1, int(($y - $y_min) / $step_y))}]
+      dict lappend cells $key [list $x $y]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [[$inst getMaster] isSequential]} {
+        set root [spare_clock_root [$clock_pin getNet]]
+        if {$root ne ""} {
+          dict incr clock_counts "$key $root"
+        }
+      }
+    }
+    set group [$block findGroup $region]
+
+    foreach key [lsort -dictionary [dict keys $cells]] {
+      set far {}
+      foreach point [dict get $cells $key] {
+        lassign $point x y
+        set best 1e18
+        foreach box $region_boxes {
+          lassign $box left right bottom top
+          set best [expr {min($best, max($x - $left, $right - $x) + max($y - $bottom, $top - $y))}]
+        }
+        if {$best > $reach} {
+          lappend far $point
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      lassign [spare_centroid $far] x y
+      set clock ""
+      set most 0
+      dict for {pair count} $clock_counts {
+        lassign $pair cell root
+        if {$cell eq $key && $count > $most} {
+          set clock $root
+          set most $count
+        }
+      }
+      set prefix spare_${region}_g${index}
+      set placed [spare_group_create $prefix $x $y $tie_master $cell_list $group]
+      lappend region_boxes [list [expr {$x - $group_width / 2}] [expr {$x + $group_width / 2}] $y $y]
+      lappend rows [list $prefix $region [format %.3f [to_microns $x]] [format %.3f [to_microns $y]] \
+        [llength [dict get $cells $key]] [expr {$clock eq "" ? "-" : $clock}] [llength $placed]]
+      puts "spare top-up: $prefix at ([format %.2f [to_microns $x]], [format %.2f [to_microns $y]]) um for [llength $far] cells beyond reach"
+      incr added_groups
+      incr added_cells [llength $placed]
+      incr index
+    }
+  }
+  global_connect
+
+  # The group list: rows of groups that the layout holds, then the new ones
+  set path [file join $::env(REPORT_DIR) spares.csv]
+  set channel [open $path r]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set channel [open $path w]
+  puts $channel [lindex $lines 0]
+  foreach line [lrange $lines 1 end] {
+    if {[$block findInst "[lindex [split $line ,] 0]_tie"] ne "NULL"} {
+      puts $channel $line
+    }
+  }
+  foreach row $rows {
+    puts $channel [join $row ,]
+  }
+  close $channel
+  write_figures spares_top_up.txt [list spare_top_up_groups $added_groups spare_top_up_cells $added_cells]
 }

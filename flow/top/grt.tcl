@@ -2,6 +2,8 @@
 # grt.tcl : top global route and repair on routed estimates
 # ============================================================================
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 set ::clock_tree_built 1
 set corners {slow fast}
@@ -34,6 +36,11 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 # extracted wires need, so setup is repaired once more behind them
 repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 adopt_region_cells
+
+# The clock tree's and this stage's repair moved some buffers tens of um from
+# where the spare groups were made (run ack-repair-2): a group is added
+# wherever a cell now lies beyond the reach
+top_up_spares top $::env(TOP_SPARE_PITCH) $::env(SPARE_REACH_UM) $::env(SPARE_CELLS)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
