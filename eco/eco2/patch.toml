@@ -75,11 +75,20 @@ role = "inv"
 near = "write18"
 pins = { A = "~bit18" }
 
+# The write flag is taken from the flop's inverted output, whose net stays
+# beside the flop: the net of its true polarity reaches the lanes' decodes
+# and ran on M6 on release 1.7's base.
+[[cell]]
+name = "write_high"
+role = "inv"
+near = "write18"
+pins = { A = "~write" }
+
 [[cell]]
 name = "accepted_write"
 role = "and"
 near = "write18"
-pins = { A = "accept", B = "write" }
+pins = { A = "accept", B = "cell('write_high')" }
 
 [[cell]]
 name = "write18"
