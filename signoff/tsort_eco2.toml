@@ -25,7 +25,7 @@ reason = "the spare flop that holds bit 18 of a write joins the clock tree at th
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# No cell is added, removed, moved or resized. The patch touches 28 nets,
+# No cell is added, removed, moved or resized. The patch touches 29 nets,
 # and the router may move some of their neighbours.
 [[goal]]
 figure = "cells_added"
