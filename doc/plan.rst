@@ -590,7 +590,10 @@ release-1.5), where no net carried the accepted write or ~(a3 | a2), and
 twelve from four groups on release 1.6's (run release-1.6), where the
 group clear's net ran 3.5 um on M6 inside the control region, although the
 global router has no M6 track there, so that the clear gate's input of the
-accepted read takes the new term in place of a new driver of that net.
+accepted read takes the new term in place of a new driver of that net, and
+thirteen from four groups on release 1.7's (run release-1.7), where the
+net of the write flag's true polarity ran on M6, so that an inverter takes
+the flag from the flop's inverted output.
 
 A spare change keeps to M5 and below and holds every wire above, so a net
 that it loads or reroutes must have none there. The control region's own
@@ -616,7 +619,12 @@ group made so far; such grid cells are taken in order after the crowded
 ones. While the top's clock trees are built the spares leave their
 placement groups and join them again after: as members, they made the tree
 builder put leaf buffers a median 15 um from their registers and lengthen
-the tree's wire from 10,966 to 17,383 um (run spares-cts-1).
+the tree's wire from 10,966 to 17,383 um (run spares-cts-1). The clock
+tree's and the routed estimates' repair can still move a buffer some tens
+of um after the groups are made, so the top's global-route stage, after its
+repair and before legalization, adds a group on the same grid wherever a
+logic cell lies beyond the reach, less 2 um, of every group of its region;
+the new groups continue the region's numbering (run ack-repair-2).
 
 The groups of run release-1.4-2 are listed below.
 

@@ -117,3 +117,62 @@ release 1.6's base, the net of ``~writable`` fed the address error's gate
 alone, so its inverter (``_26080_``) keeps an open output. On the working
 build sign-off's frozen (17 of 17), crossings, structure, equiv and rtl
 checks passed at ECO 2.
+
+5. The spare check and a second layout
+======================================
+
+The first release build, a clean ``make signoff`` of commit ed29418, gave
+SIGNOFF PASS at all three levels, but the own spare check failed at both
+tops:
+
+.. code-block:: text
+
+   FAIL: lane_4: 2 logic cells in 1 grid cells lie beyond 36.00 um of a group, the farthest at (109.22, 98.69) um with the nearest 38.12 um away
+
+The two cells were buffers of lane 4's electrical repair
+(``load_slew38912`` and ``load_slew39702``). Placement left them at (81.2,
+86.1) and (53.1, 84.5) um, where the spare stage counted them; the clock
+tree stage's repair moved the first to (109.1, 97.2) um and the second to
+(96.4, 85.6) um, and the global-route stage's repair moved the second on to
+(109.1, 98.6) um, by the placement, clock-tree and global-route DEFs of
+that build. They stretched lane 4's grid, and their grid cell held 20 or
+more cells with no group within reach. The layout of the working build was
+byte for byte the release build's, so the fix was tried there.
+
+The global-route stage now tops the groups up after its repair and before
+legalization (``top_up_spares`` in ``flow/spares.tcl``): on the
+placement's grid, every grid cell that holds a logic cell beyond the reach
+less 2 um of its region's groups gets a group at the centroid of those
+cells. The group creation is shared with the placement stage, whose DEF,
+like the clock-tree stage's and the tile's final DEF, stayed byte for byte
+the same. On the working build it added two groups:
+
+.. code-block:: text
+
+   spare top-up: spare_lane_4_g5 at (109.22, 98.01) um for 2 cells beyond reach
+   spare top-up: spare_top_g51 at (136.38, 0.41) um for 1 cells beyond reach
+
+The spare check then passed at both tops: 105 groups, lane 4's farthest
+cell 21.30 um from a group, the top region's 32.18 um.
+
+The new groups changed the global routes. The flow's final setup fell to
++21.6 ps (hold +15.2 / +5.7 ps), on the path from ``u_regs.bin_shift[3]``
+across the die to lane 7's ``virtual_time[16]`` through a chain of 18
+buffers; sign-off's slack check on the working build read +32.5 ps setup
+at SS and +5.6 ps hold at FF, with clock skew 40.8 ps. On this base the
+net of ``write_q``'s true polarity ran on M6, and the edit script stopped:
+
+.. code-block:: text
+
+   CHECK ERROR: patch: every net that carries write for accepted_write/B has wires on the held layers
+
+The accepted write's gate now takes the write flag from a spare inverter on
+the flop's inverted output, whose net runs on M1 to M3 beside the flop
+(commit 331bdf3). The edits took thirteen spares from groups g1, g2, g4 and
+g5 of the control region, touched 29 nets, and the router left no marker;
+the bit-18 flop is still ``spare_control_g2_ff_1``. ECO 2's flow setup is
++21.3 ps, hold +13.8 / +5.2 ps. Sign-off's frozen (17 of 17), crossings,
+structure, equiv and rtl checks passed at ECO 2 on the working build, and
+both bad inputs of the edit comparison still fail as they must. Release
+1.6's patch stays as ``eco/eco2/release-1.6/patch.toml``; it runs at commit
+e0a7d18.
