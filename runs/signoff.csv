@@ -11,19 +11,19 @@ tsort,bench_partial_power_from_ns,622.5
 tsort,bench_partial_power_to_ns,3122.5
 tsort,bench_power_from_ns,622.5
 tsort,bench_power_to_ns,3122.5
-tsort,cell_area_um2,5232.65
+tsort,cell_area_um2,5287.28
 tsort,core_area_um2,70102.8
 tsort,die_area_um2,70102.8
 tsort,excepted_endpoints,426
 tsort,exceptions,18
-tsort,hold_slack_ns,0.00526
+tsort,hold_slack_ns,0.005571
 tsort,max_delays_ns,11.25
 tsort,period_ns,1.25
-tsort,power_mw,93.0243
-tsort,setup_slack_ns,0.05598
-tsort,synth_cells,23120
+tsort,power_mw,92.9122
+tsort,setup_slack_ns,0.032479
+tsort,synth_cells,23197
 tsort,timed_endpoints,24443
-tsort,wire_length_um,390001
+tsort,wire_length_um,417778
 tsort_eco2,bench_cycles,3141
 tsort_eco2,bench_gtags_per_s,6.4
 tsort_eco2,bench_idle_power_from_ns,103.75
@@ -36,19 +36,19 @@ tsort_eco2,bench_partial_power_from_ns,622.5
 tsort_eco2,bench_partial_power_to_ns,3122.5
 tsort_eco2,bench_power_from_ns,622.5
 tsort_eco2,bench_power_to_ns,3122.5
-tsort_eco2,cell_area_um2,5232.65
+tsort_eco2,cell_area_um2,5287.28
 tsort_eco2,core_area_um2,70102.8
 tsort_eco2,die_area_um2,70102.8
 tsort_eco2,excepted_endpoints,426
 tsort_eco2,exceptions,18
-tsort_eco2,hold_slack_ns,0.00526
+tsort_eco2,hold_slack_ns,0.005126
 tsort_eco2,max_delays_ns,11.25
 tsort_eco2,period_ns,1.25
-tsort_eco2,power_mw,93.0244
-tsort_eco2,setup_slack_ns,0.055981
-tsort_eco2,synth_cells,23858
+tsort_eco2,power_mw,92.9126
+tsort_eco2,setup_slack_ns,0.032153
+tsort_eco2,synth_cells,23155
 tsort_eco2,timed_endpoints,24445
-tsort_eco2,wire_length_um,390478
+tsort_eco2,wire_length_um,418231
 tsort_tile,bench_cycles,3141
 tsort_tile,bench_gtags_per_s,6.4
 tsort_tile,bench_idle_power_from_ns,103.75
