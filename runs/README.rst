@@ -468,3 +468,32 @@ clocks. A dash means that the run did not reach that figure.
        72.637), 20.655 partial, 3.370 idle; ECO 2 in twelve spares, 28 nets
        rerouted, M6 to M9 unchanged; flat setup +56.0 ps; stock-class
        markers 10,148 and 72,516; 64 minutes
+   * - ack-repair-2
+     - layout, base top and ECO 2 (flow); bench, gatesim and mutants at
+       every level; a release build of ed29418
+     - +52.3 (first layout); +21.6 with the spare top-up (top and ECO 2
+       +21.3, flow)
+     - 0
+     - +5.8 / +5.4 (FF, flow); +5.7 / +5.2 with the top-up
+     - 0
+     - 0
+     - the acknowledge stays through a core reset until the core sees the
+       request fall: the locked bench fails test=resets on release 1.6's
+       RTL with hclk at 3.126 to 10.001 ns and passes on the mend at every
+       level; the release build of ed29418 passed sign-off but failed the
+       spare check (two buffers that repair moved 38.12 um from a group),
+       now topped up at global route; ECO 2 takes the write flag from the
+       flop's inverted output (13 spares, 29 nets)
+   * - release-1.7
+     - sign-off, tile, base top and ECO 2
+     - +61.8 / +32.5 / +32.2
+     - 0
+     - +6.3 / +5.6 / +5.1 (FF)
+     - 0
+     - 0
+     - one clean make signoff of bab6fb1: SIGNOFF PASS at all three, every
+       own check passed; an access taken before a core reset completes
+       with OKAY at every hclk period; standard cells 72.482 mW full load
+       (goal 72.637), 20.659 partial, 3.427 idle; ECO 2 in thirteen spares,
+       29 nets rerouted, M6 to M9 unchanged; flat setup +32.3 ps; stock-class
+       markers 10,148 and 72,910; 80 minutes
