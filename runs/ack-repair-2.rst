@@ -52,8 +52,8 @@ acknowledge is cleared in reset only once the core sees the request low.
 ``armed`` still clears in reset and is set only when the request is seen
 low, so a request raised before the reset is never taken, and ``accept``
 still reads the synchronized reset, so no access is taken from the
-assertion on. The form that the fault's report tried, a synchronizer held
-in reset only while no acknowledge is up, was not built: its reset would be
+assertion on. Another form, a synchronizer held in reset only while no
+acknowledge is up, was not built: its reset would be
 a gate of two flop outputs on an asynchronous clear, and at power-on both
 would be unknown together. On the mended RTL every trial judged answers
 OKAY at every period, for example:
